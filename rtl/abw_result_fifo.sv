@@ -1,0 +1,103 @@
+// =============================================================================
+// abw_result_fifo.sv : result chain receiver with registered ready
+// =============================================================================
+
+module abw_result_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic        in_last,
+  input  logic [63:0] in_data,
+  output logic        in_ready,
+  output logic        out_valid,
+  output logic        out_last,
+  output logic [63:0] out_data,
+  input  logic        out_take
+);
+
+  localparam int DEPTH = 4;
+
+  // ===========================================================================
+  // Input flops
+  // ===========================================================================
+
+  logic        input_valid_q;
+  logic        input_last_q;
+  logic [63:0] input_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid_q <= 1'b0;
+    end else begin
+      input_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_last_q <= in_last;
+    input_data_q <= in_data;
+  end
+
+  // ===========================================================================
+  // Entries
+  // ===========================================================================
+
+  logic [1:0]  write_pointer_q;
+  logic [1:0]  read_pointer_q;
+  logic [2:0]  count_q;
+  logic        push;
+  logic        pop;
+  logic [64:0] entry_q [DEPTH];
+
+  assign push = input_valid_q;
+  assign pop  = out_take & out_valid;
+
+  // The entries hold by feedback instead of a clock gate, because the drain
+  // instantiates this module without a scan enable.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && (write_pointer_q == 2'(i))) begin
+        entry_q[i] <= {input_last_q, input_data_q};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q  <= '0;
+      count_q         <= '0;
+    end else begin
+      write_pointer_q <= write_pointer_q + 2'(push);
+      read_pointer_q  <= read_pointer_q + 2'(pop);
+      count_q         <= count_q + 3'(push) - 3'(pop);
+    end
+  end
+
+  // overrun check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && (count_q == 3'(DEPTH))));
+    end
+  end
+
+  assign out_valid = count_q != '0;
+  assign out_last  = entry_q[read_pointer_q][64];
+  assign out_data  = entry_q[read_pointer_q][63:0];
+
+  // ===========================================================================
+  // Ready
+  // ===========================================================================
+
+  // Up to four words can be in flight that the count does not yet hold. Ready
+  // is therefore raised only when the FIFO will be empty at the end of this
+  // cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= (count_q + 3'(push) - 3'(pop)) == '0;
+    end
+  end
+
+endmodule
