@@ -46,9 +46,10 @@
       "tests/cases/tile_small",
       "tests/cases/workload",
       "tests/cases/masks",
-      "tests/cases/fp_special"
+      "tests/cases/fp_special",
+      "tests/cases/fp_wide"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=tile_basic",
@@ -58,6 +59,7 @@
       "+test=tile_masks",
       "+test=tile_masks +seed=5",
       "+test=tile_fp",
+      "+test=tile_wide",
       "+test=tile_reset",
       "+test=tile_schedule",
       "+test=tile_schedule +seed=2"

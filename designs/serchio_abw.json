@@ -71,7 +71,8 @@
       "tests/cases/short_seqs",
       "tests/cases/long_batch",
       "tests/cases/fp_special",
-      "tests/cases/tile_small"
+      "tests/cases/tile_small",
+      "tests/cases/fp_wide"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -85,7 +86,8 @@
       "+test=long_batch",
       "+test=guarded",
       "+test=ring_errors",
-      "+test=fp_special"
+      "+test=fp_special",
+      "+test=fp_wide"
     ]
   },
   "spec": "doc/specification.rst",

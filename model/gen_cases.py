@@ -11,8 +11,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from abw_model import Batch, fp32_from_float, run_batch, token_entry, total_tokens, unmasked
-from abw_model.engine import pack_fields
+from abw_model import (Batch, bf16_from_float, fp32_from_float, fp32_value, run_batch, token_entry,
+                       total_tokens, unmasked)
+from abw_model.engine import dot, pack_fields
 
 HEAD_DIM   = 64
 CASES_DIR  = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -171,6 +172,126 @@ def case_fp_special(rng):
     return batch
 
 
+# =============================================================================
+# Wide-range case
+# =============================================================================
+
+# Every key of an episode row holds the same constant in each column, so all
+# its keys give the same S and dP, whichever lane their slots land in.
+COLUMN_SCALES = [0x3F80, 0x3F81, 0x1F80]
+ONE, LONG, TINY = range(3)
+
+WIDE_EXPONENT  = 70
+WIDE_SEQUENCES = [48, 40, 3, 1, 6]
+
+# dP - D of the rows that check the post multiply. With P = 1, the value
+# 1 + 2^-8 + 2^-16 rounds up only because of bit 14 of the significand product.
+POST_TIE = 0x3F808080
+
+
+def episode_rounding_carry():
+    """2^20 less a far smaller term rounds back up to 2^20."""
+    return [(ONE, 2.0 ** 20), (ONE, -2.0 ** -10)]
+
+
+def episode_tie_carry():
+    """An all-ones significand plus half an ulp rounds up into the exponent."""
+    return [(ONE, 2.0 ** 20), (ONE, -2.0 ** -4), (ONE, 2.0 ** -5)]
+
+
+def episode_sum_underflow():
+    """Two products near 2^-120 cancel to 2^-134, which flushes to +0."""
+    return [(LONG, (1 + 2.0 ** -7) * 2.0 ** -120), (ONE, -(1 + 2.0 ** -6) * 2.0 ** -120)]
+
+
+def episode_cancellation(depth):
+    """-2^10 is left after depth + 1 leading zeros."""
+    return [(ONE, 2.0 ** (10 + depth)), (ONE, -2.0 ** 10), (ONE, -2.0 ** (10 + depth))]
+
+
+def episode_sticky_tie():
+    """A term 19 binades down is a tie with a clear sticky bit, rounded to even."""
+    return [(ONE, 2.0 ** 20), (ONE, 2.0 * (1 + 2.0 ** -5))]
+
+
+def episode_product_underflow():
+    """2^-70 x 2^-64 underflows to zero and leaves 2^10."""
+    return [(ONE, 2.0 ** 10), (TINY, 2.0 ** -70)]
+
+
+def episode_row(episode):
+    row = [0] * HEAD_DIM
+    column = -1
+    for scale, value in episode:
+        column += 1
+        while column % len(COLUMN_SCALES) != scale:
+            column += 1
+        row[column] = bf16_from_float(value)
+    return row
+
+
+def episode_for(index, token):
+    episodes = [episode_rounding_carry(),
+                episode_tie_carry(),
+                episode_sum_underflow(),
+                episode_cancellation(24),
+                episode_cancellation(22),
+                episode_sticky_tie(),
+                episode_product_underflow(),
+                episode_cancellation(1 + token % 21)]
+    return episodes[index % len(episodes)]
+
+
+def case_fp_wide(rng):
+    batch = random_batch(rng, ends_from_lengths(WIDE_SEQUENCES))
+    total = total_tokens(batch.ends)
+    random_tokens = range(batch.ends[0], batch.ends[1])
+    constants = [COLUMN_SCALES[d % len(COLUMN_SCALES)] for d in range(HEAD_DIM)]
+
+    # The episode of a row turns with its block, so that over the full blocks
+    # every tile row gets each episode as S and as dP.
+    for token in range(total):
+        if token in random_tokens:
+            continue
+        block, local = divmod(token, 8)
+        tile_row, row = divmod(local, 2)
+        index = 2 * block + row + tile_row
+        batch.k[token] = list(constants)
+        batch.v[token] = list(constants)
+        batch.q[token] = episode_row(episode_for(index, token))
+        batch.do[token] = episode_row(episode_for(index + 4, token))
+
+    # random operands over 2^-70 to 2^70, and sums of near-cancelling pairs
+    for token in random_tokens:
+        batch.q[token] = [random_bf16(rng, -WIDE_EXPONENT, WIDE_EXPONENT) for _ in range(HEAD_DIM)]
+        batch.k[token] = [random_bf16(rng, -WIDE_EXPONENT, WIDE_EXPONENT) for _ in range(HEAD_DIM)]
+        batch.do[token] = [random_bf16(rng, -20, 20) for _ in range(HEAD_DIM)]
+        batch.v[token] = [random_bf16(rng, -20, 20) for _ in range(HEAD_DIM)]
+        for d in range(1, HEAD_DIM, 2):
+            batch.v[token][d] = batch.v[token][d - 1]
+            batch.do[token][d] = batch.do[token][d - 1] ^ 0x8000 ^ rng.getrandbits(1)
+
+    # LSE and D equal to one element's S and dP, so an error of one ulp shows
+    for query in range(total):
+        keys = [key for key in range(query + 1)
+                if unmasked(token_entry(batch.ends, query), token_entry(batch.ends, key))]
+        scores = [(fp32_value(dot(batch.q[query], batch.k[key])), key) for key in keys]
+        finite = [(score, key) for score, key in scores if score is not None]
+        if not finite:
+            continue
+        key = max(finite)[1]
+        batch.lse[query] = dot(batch.q[query], batch.k[key])
+        gradient = dot(batch.do[query], batch.v[key])
+        if fp32_value(gradient) is not None:
+            batch.d[query] = gradient
+
+    # one row in tile row 1 of each block checks the post multiply
+    for token in range(3, batch.ends[0], 8):
+        batch.do[token] = [0] * HEAD_DIM
+        batch.d[token] = POST_TIE ^ 0x80000000
+    return batch
+
+
 CASES = [
     ("workload",   101, case_workload),
     ("masks",      102, case_masks),
@@ -178,6 +299,7 @@ CASES = [
     ("long_batch", 104, case_long_batch),
     ("fp_special", 105, case_fp_special),
     ("tile_small", 106, case_tile_small),
+    ("fp_wide",    107, case_fp_wide),
 ]
 
 

@@ -34,6 +34,7 @@ module abw_drain (
     abw_result_fifo u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (column_valid[c]),
       .in_last   (column_last[c]),
       .in_data   (column_data[64*c +: 64]),

@@ -90,6 +90,7 @@ module abw_result_chain (
   abw_result_fifo u_receiver (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (res_in_valid),
     .in_last   (res_in_last),
     .in_data   (res_in_data),

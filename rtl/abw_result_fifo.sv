@@ -5,6 +5,7 @@
 module abw_result_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_last,
   input  logic [63:0] in_data,
@@ -42,24 +43,32 @@ module abw_result_fifo (
   // Entries
   // ===========================================================================
 
-  logic [1:0]  write_pointer_q;
-  logic [1:0]  read_pointer_q;
-  logic [2:0]  count_q;
-  logic        push;
-  logic        pop;
-  logic [64:0] entry_q [DEPTH];
+  logic [1:0]             write_pointer_q;
+  logic [1:0]             read_pointer_q;
+  logic [2:0]             count_q;
+  logic                   push;
+  logic                   pop;
+  logic [DEPTH-1:0][64:0] entries;
 
   assign push = input_valid_q;
   assign pop  = out_take & out_valid;
 
-  // The entries hold by feedback instead of a clock gate, because the drain
-  // instantiates this module without a scan enable.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (push && (write_pointer_q == 2'(i))) begin
-        entry_q[i] <= {input_last_q, input_data_q};
-      end
+    logic        entry_clk;
+    logic [64:0] entry_q;
+
+    abw_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer_q == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {input_last_q, input_data_q};
     end
+
+    assign entries[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -82,8 +91,8 @@ module abw_result_fifo (
   end
 
   assign out_valid = count_q != '0;
-  assign out_last  = entry_q[read_pointer_q][64];
-  assign out_data  = entry_q[read_pointer_q][63:0];
+  assign out_last  = entries[read_pointer_q][64];
+  assign out_data  = entries[read_pointer_q][63:0];
 
   // ===========================================================================
   // Ready

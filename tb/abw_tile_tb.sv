@@ -620,6 +620,15 @@ module abw_tile_tb;
     end
   endtask
 
+  task automatic test_tile_wide();
+    load_case("fp_wide");
+    header_mode     = HEADER_SHUFFLED;
+    south_ready_pct = 80;
+    for (int position = 0; position < 16; position++) begin
+      run_sequence(position / 4, position % 4, 0, pair_total, 1);
+    end
+  endtask
+
   task automatic test_tile_reset();
     load_case("workload");
     header_mode     = HEADER_SHUFFLED;
@@ -673,6 +682,7 @@ module abw_tile_tb;
     case (test_name)
       "tile_backpressure": limit_us = 200.0;
       "tile_positions":    limit_us = 100.0;
+      "tile_wide":         limit_us = 200.0;
       default:             limit_us = 60.0;
     endcase
     fork
@@ -689,6 +699,7 @@ module abw_tile_tb;
       "tile_positions":    test_tile_positions();
       "tile_masks":        test_tile_masks();
       "tile_fp":           test_tile_fp();
+      "tile_wide":         test_tile_wide();
       "tile_reset":        test_tile_reset();
       "tile_schedule":     test_tile_schedule();
       default:             fail("unknown test");

@@ -43,6 +43,7 @@ module serchio_abw_tb;
 
   localparam int          SWEEP_CORE_POINTS = 70;
   localparam int          SWEEP_RING_POINTS = 14;
+  localparam int          SWEEP_EDGE_TRIES  = 6;
   localparam int          RESET_CORE        = 0;
   localparam int          RESET_RING        = 1;
   localparam int          RESET_BOTH        = 2;
@@ -909,6 +910,14 @@ module serchio_abw_tb;
     run_batch("special values");
   endtask
 
+  task automatic test_fp_wide();
+    load_case("fp_wide");
+    set_traffic(3, 20, 30, 70, 60);
+    power_up();
+    load_offsets();
+    run_batch("wide range");
+  endtask
+
   // ===========================================================================
   // Tests: guarded registers
   // ===========================================================================
@@ -1057,16 +1066,35 @@ module serchio_abw_tb;
     logic [31:0] current;
     int          done;
     int          not_done;
+    int          lost;
+    int          first_done;
     string       label;
 
     address = 9'(128 + random_below(128));
     current = random_word();
     ring_write(address, current);
-    done     = 0;
-    not_done = 0;
+    done       = 0;
+    not_done   = 0;
+    first_done = -1;
     for (int delay = 0; delay < points; delay++) begin
+      lost = not_done;
       reset_during_write(kind, delay, address, current, done, not_done);
+      if (first_done < 0 && lost > 0 && not_done == lost) first_done = delay;
     end
+
+    // A core reset that lands after the core has performed the write, but
+    // before the ring side has seen the acknowledge, leaves the outcome to the
+    // completion toggle. The starts around the first write that was done are
+    // tried again, because the ring clock drifts against the core clock.
+    if (kind == RESET_CORE && first_done > 0) begin
+      for (int try_index = 0; try_index < SWEEP_EDGE_TRIES; try_index++) begin
+        for (int delay = first_done - 1; delay <= first_done + 1; delay++) begin
+          reset_during_write(kind, delay, address, current, done, not_done);
+        end
+      end
+      points += 3 * SWEEP_EDGE_TRIES;
+    end
+
     case (kind)
       RESET_CORE: label = "core reset";
       RESET_RING: label = "ring reset";
@@ -1409,6 +1437,7 @@ module serchio_abw_tb;
       "guarded":        test_guarded();
       "ring_errors":    test_ring_errors();
       "fp_special":     test_fp_special();
+      "fp_wide":        test_fp_wide();
       default:          fail("unknown test");
     endcase
 

@@ -59,6 +59,11 @@ export ABC_AREA               = 0
 # flow/scripts/tile_floorplan.py sizes the core from the synthesized area and
 # writes the outline and the pin plan into FLOORPLAN_DIR.
 export TILE_UTILIZATION = 58
+
+# The top adds about 95 um of bands and channels to four tile heights and
+# about 32 um to four tile widths (run top-gp-1 in runs/). A tile
+# 1.23 times as wide as high evens the two, so the die stays near square.
+export TILE_ASPECT      = 1.23
 export FLOORPLAN_DIR    = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/outline.mk
 export IO_CONSTRAINTS   = $(FLOORPLAN_DIR)/pins.tcl

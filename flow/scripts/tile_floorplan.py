@@ -96,9 +96,11 @@ def main():
         if master.getType() == "CORE" or master.getType().startswith("CORE_"):
             cell_area += master.getWidth() * master.getHeight() / dbu / dbu
 
-    # Four tile rows by TILE_COLS columns, so the tile is 4/TILE_COLS times as
-    # wide as it is high and the array stays near square.
-    aspect = 4.0 / tile_columns(project_dir)
+    # Four tile rows by TILE_COLS columns give an array 4/TILE_COLS times as
+    # wide as high. TILE_ASPECT stretches that further, because the top's
+    # north band, spine and south band add more height than its west band
+    # adds width.
+    aspect = 4.0 / tile_columns(project_dir) * float(os.environ.get("TILE_ASPECT", "1.0"))
     core_target = cell_area / utilization
     core_width = snap_up(math.sqrt(core_target * aspect), WIDTH_STEP)
     core_height = snap_up(core_target / core_width, HEIGHT_STEP)

@@ -71,6 +71,7 @@ module abw_result_chain_tb;
   abw_result_fifo u_drain (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (link_valid[TILES]),
     .in_last   (link_last[TILES]),
     .in_data   (link_data[TILES]),
