@@ -47,7 +47,7 @@ staged = @mkdir -p $(dir $(1)); \
     rm -f $(1) && $(3) && echo $$sum > $(1); \
   fi
 
-.PHONY: all synth-tile place-tile abstract-tile synth-top place-top \
+.PHONY: all synth-tile place-tile route-tile gds-tile abstract-tile synth-top place-top \
         bench model early check-floorplan ci clean
 
 all: place-tile synth-top
@@ -83,6 +83,22 @@ abstract-tile: place-tile
 	      VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_DIR=$(TILE)/views || exit 1; \
 	  done)
 
+# Placement repair, clock tree and routing continue from global placement,
+# and the finish step writes the GDS.
+ROUTE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+              do-cts do-grt do-route
+
+route-tile: place-tile
+	$(call staged,$(TILE)/stamps/route, \
+	  $(TILE)/stamps/place flow/scripts/post_cts.tcl, \
+	  $(TILE_FLOW) clean_cts clean_route && \
+	  $(TILE_FLOW) $(ROUTE_STEPS))
+
+gds-tile: route-tile
+	$(call staged,$(TILE)/stamps/gds, \
+	  $(TILE)/stamps/route, \
+	  $(TILE_FLOW) do-finish)
+
 # =============================================================================
 # Top
 # =============================================================================
@@ -106,7 +122,7 @@ place-top: synth-top abstract-tile
 	  $(TOP_FLOW) do-1_synth && \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/top_floorplan.py \
 	    RUN_LOG_NAME_STEM=2_0_top_floorplan && \
-	  $(TOP_FLOW) $(PLACE_STEPS))
+	  $(TOP_FLOW) $(PLACE_STEPS) do-3_4_place_resized do-3_5_place_dp)
 
 # =============================================================================
 # Checks
@@ -130,13 +146,27 @@ check-floorplan: place-tile
 	  --tile-results $(TILE_RESULTS) --top-results $(TOP_RESULTS) \
 	  flow/abw_tile/config.mk flow/serchio_abw/config.mk
 
+# Shifts random patterns through every chain of the stitched netlists. The
+# top simulates its tiles from the tile's own netlist.
+SCAN_SIM        = python3 flow/scripts/scan_shift_sim.py --jobs $(NUM_CORES)
+SCAN_SIM_SOURCE ?= $(ABSTRACT_SOURCE)
+
+.PHONY: scan-sim
+scan-sim: place-tile place-top
+	$(SCAN_SIM) --work $(BUILD)/scan_sim/abw_tile \
+	  --odb $(TILE_RESULTS)/$(SCAN_SIM_SOURCE).odb --chains $(TILE_RESULTS)/scan_chains.txt
+	$(SCAN_SIM) --work $(BUILD)/scan_sim/serchio_abw \
+	  --odb $(TOP_RESULTS)/3_3_place_gp.odb --chains $(TOP_RESULTS)/scan_chains.txt \
+	  --tile-odb $(TILE_RESULTS)/$(SCAN_SIM_SOURCE).odb \
+	  --tile-chains $(TILE_RESULTS)/scan_chains.txt
+
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
 # Every step runs, so one failure does not hide the next, and any failure
 # fails the whole.
-CI_STEPS = "bench BENCH_CHECKS=lock,design,bench" model place-tile early check-floorplan
+CI_STEPS = "bench BENCH_CHECKS=lock,design,bench,coverage,mutants" model place-tile early check-floorplan
 
 ci:
 	@status=0; \

@@ -425,32 +425,37 @@ in the SS library, at typical slew and load, leave about 780 ps.
 An x1 gate level costs 35 to 45 ps at SS, so 780 ps holds 17 to 22 levels.
 Each stage is budgeted at 18 x1 levels or fewer, which meets timing unless the
 levels of a stage average more than 43 ps. The stages are cut by depth as
-follows. The estimates count x1 levels along the longest path.
+follows.
 
-=====  ======  =====================================================  ==================  ======
-Stage  Cycle   Contents                                               Estimate            Budget
-=====  ======  =====================================================  ==================  ======
-P1     C       slot decode, operand select (4:1 and 8:1), operand     2 + 3 + 1 + 6 = 12  14
+=====  ======  =====================================================  ======  =======
+Stage  Cycle   Contents                                               Budget  Arrival
+=====  ======  =====================================================  ======  =======
+P1     C       slot decode, operand select (4:1 and 8:1), operand     14      655
                classes, exponent sum, partial products and first
                two compression levels
-P2     C + 1   last compression levels, 16-bit add, 1-bit             4 + 6 + 2 + 3 + 2   18
-               normalize, exponent adjust, overflow and flush,        = 17
+P2     C + 1   last compression levels, 16-bit add, 1-bit             18      788
+               normalize, exponent adjust, overflow and flush,
                special cases
-L1     C + 2   16:1 read mux from the registered index (+0 in         5 + 1 + 7 + 2 = 15  16
+L1     C + 2   16:1 read mux from the registered index (+0 in         16      736
                round 0), exponent difference both ways, swap
-L2     C + 3   shift-count limit, alignment shift with sticky,        2 + 5 + 3 + 6 = 16  18
-               leading-zero anticipation
-L3     C + 4   28-bit add or subtract, normalizing shift by the       8 + 5 + 2 = 15      18
-               anticipated count, one-bit correction
-L4     C + 5   RNE decision and increment, exponent adjust,           2 + 6 + 4 + 3 + 3   18
-               overflow to infinity, flush and special cases,         = 18
+L2     C + 3   shift-count limit, alignment shift with sticky,        18      799
+               28-bit add or subtract
+L3     C + 4   exact leading-zero count, normalizing shift,           18      635
+               rounding-range flags for L4
+L4     C + 5   RNE decision and increment, exponent adjust,           18      753
+               overflow to infinity, flush and special cases,
                write select into the entry
-=====  ======  =====================================================  ==================  ======
+=====  ======  =====================================================  ======  =======
 
-The first synthesis checks these budgets. A stage of the product that misses
-is fixed by moving work between P1 and P2, which keeps the schedule. A loop
-stage that misses is fixed by moving work between loop stages, because the
-loop cannot be lengthened without breaking the four-cycle revisit.
+The arrival column gives the worst register-to-register arrival in ps of each
+stage at the first synthesis, unplaced, in LVT at SS, with about 60 ps of
+clock-to-output included. Every stage met 913 ps with at least 105 ps to spare.
+The add moved from L3 to L2 and the leading-zero anticipation gave way to an
+exact count in L3, because the exact count needs no one-bit correction and
+saves 28 flops a lane. A stage of the product that misses is fixed by moving
+work between P1 and P2, which keeps the schedule. A loop stage that misses is
+fixed by moving work between loop stages, because the loop cannot be
+lengthened without breaking the four-cycle revisit.
 
 5.5 Pair schedule
 -----------------
@@ -800,21 +805,26 @@ The 16-tile total is the nearer to the planned 430,000 while
 16C - 416,000 < 416,000 - 12C, that is while C < 29,714.3. The array has 16
 tiles when a placed tile stays under 29,715 cells and 12 tiles (12-key blocks)
 otherwise. At the estimate of 26,000 the 16-tile total is exactly 430,000.
-Throughput per pair is the same for both counts. The counts are recorded in the
-following table.
+Throughput per pair is the same for both counts. The counts at the first
+synthesis are given in the following table.
 
 .. table:: Cell count at first synthesis
 
-   ================================  ===========  ================================
+   ================================  ===========  ===========
    Level                             Estimate     Measured
-   ================================  ===========  ================================
-   ``abw_tile``, one placed tile     26,000       measured at first synthesis
-   ``serchio_abw``, own cells        14,000       measured at first synthesis
-   Engine, 16 tiles and top          430,000      measured at first synthesis
-   ================================  ===========  ================================
+   ================================  ===========  ===========
+   ``abw_tile``, one tile            26,000       26,134
+   ``serchio_abw``, own cells        14,000       15,531
+   Engine, 16 tiles and top          430,000      433,675
+   Engine, 12 tiles and top          326,000      329,139
+   ================================  ===========  ===========
 
-The first synthesis replaces the estimates of this section and sets
-``TILE_COLS``. The outline is frozen at RTL freeze.
+The measured column counts standard cells in the synthesized netlists of the
+first synthesis, before scan, placement buffers and the clock tree. The 16-tile
+total lies 3,675 cells from 430,000 and the 12-tile total 100,861, so
+``TILE_COLS`` is 4. A placed tile must stay under 29,715 cells for 16 tiles to
+remain the nearer choice, and the placed counts are tracked in the run records.
+The outline is frozen at RTL freeze.
 
 9.2 Tile outline
 ----------------
@@ -825,7 +835,11 @@ Tiles start at 58% utilization. An average cell of about 0.11 um\ :sup:`2`
 and south edges on M5, and all tiles are placed in R0.
 
 The tile's aspect ratio follows ``TILE_COLS`` so that the die stays
-near-square. With 12 tiles the tile is wider than it is high. At 29,715 cells,
+near-square. The top's bands also add more height than width: the first top
+floorplan (run top-gp-1) has about 95 um of north band, channels, spine and
+south band across the four tile rows, against 32 um of west band, channels and
+margins across the four tile columns. The 16-tile array is therefore made of
+tiles 1.23 times as wide as high (``TILE_ASPECT``), which evens the two sides. With 12 tiles the tile is wider than it is high. At 29,715 cells,
 for example, it is about 93 um wide and 61 um high, which gives a die of about
 323 um square.
 

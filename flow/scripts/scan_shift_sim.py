@@ -6,7 +6,6 @@
 import argparse
 import glob
 import os
-import random
 import re
 import subprocess
 import sys
@@ -21,14 +20,18 @@ EXTRA_CYCLES = 32
 # Checks per task in the bench, to keep each generated C++ function small.
 CHECKS_PER_TASK = 500
 
+# Every flop is checked after each of the last eight edges. Two flops swapped
+# in a chain file then hold equal bits at all of them with a chance of 2^-8.
+CHECKED_EDGES = 8
+
 
 class ScanError(Exception):
     pass
 
 
-def run(command, log_path, cwd=None):
+def run(command, log_path):
     with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd)
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise ScanError(f"{command[0]} failed with status {result.returncode}, see {log_path}")
 
@@ -212,17 +215,20 @@ def write_bench(path, design, clocks, chains, seed):
     emit("  endtask")
     emit("")
 
-    # Internal checks after the last edge: flop p of a chain holds the bit
-    # shifted in p edges before, inverted by its parity.
+    # Flop p of a chain holds the bit shifted in p edges before, inverted by
+    # its parity. The tiles are compiled apart and are seen at their ports
+    # only, since their own run checks each of their flops.
     checks = []
     for chain, (_, _, _, flops) in sorted(chains.items()):
         for position, (hierarchy, parity) in enumerate(flops, 1):
+            if len(hierarchy) > 1:
+                continue
             reference = "dut." + ".".join(escaped(part) for part in hierarchy) + ".QN"
-            checks.append(f"    check({reference}, stream[{chain}][CYCLES - {position}] ^ 1'b{parity}, "
+            checks.append(f"    check({reference}, stream[{chain}][edges - {position}] ^ 1'b{parity}, "
                           f"\"chain {chain} flop {position} {'/'.join(hierarchy)}\");")
     tasks = 0
     for first in range(0, len(checks), CHECKS_PER_TASK):
-        emit(f"  task automatic check_flops_{tasks};")
+        emit(f"  task automatic check_flops_{tasks}(input int edges);")
         lines.extend(checks[first:first + CHECKS_PER_TASK])
         emit("  endtask")
         emit("")
@@ -241,9 +247,11 @@ def write_bench(path, design, clocks, chains, seed):
         emit(f"      if (cycle + 1 >= {length})")
         emit(f"        check(scan_out[{port_bit(output)}], stream[{chain}][cycle + 1 - {length}] ^ 1'b{parity}, "
              f"$sformatf(\"chain {chain} output, cycle %0d\", cycle));")
-    emit("    end")
+    emit(f"      if (cycle + 1 > CYCLES - {CHECKED_EDGES}) begin")
     for task in range(tasks):
-        emit(f"    check_flops_{task};")
+        emit(f"        check_flops_{task}(cycle + 1);")
+    emit("      end")
+    emit("    end")
     lengths = ", ".join(f"{chain}:{len(c[3])}" for chain, c in sorted(chains.items()))
     emit(f"    $display(\"chain lengths {lengths}, {len(checks)} flops checked, %0d cycles\", CYCLES);")
     emit("    if (errors == 0) $display(\"SCAN SHIFT PASS\");")
@@ -303,12 +311,21 @@ def main():
     bench = os.path.join(args.work, "scan_shift_tb.sv")
     write_bench(bench, design, clocks, expanded, args.seed)
 
+    # Sixteen flat copies of the tile took Verilator over twenty minutes, so
+    # the tile is verilated once as a block of its own.
     sources = [bench] + netlists + [models, extra]
+    options = []
+    if tile_chains is not None:
+        config = os.path.join(args.work, "tile_block.vlt")
+        with open(config, "w") as vlt:
+            vlt.write("`verilator_config\nhier_block -module \"abw_tile\"\n")
+        sources = [config] + sources
+        options = ["--hierarchical"]
     if design == "serchio_abw":
         sources.append(os.path.join(PROJECT_DIR, "tb", "models", "fakeram7_256x32.sv"))
     run(["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb",
          "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-         "-CFLAGS", "-O1", "--Mdir", os.path.join(args.work, "obj_dir")] + sources,
+         "-CFLAGS", "-O1", "--Mdir", os.path.join(args.work, "obj_dir")] + options + sources,
         os.path.join(args.work, "verilator.log"))
 
     result = subprocess.run([os.path.join(args.work, "obj_dir", "Vscan_shift_tb")],

@@ -51,22 +51,48 @@ proc scan_serpentine {flops start_x north_first} {
       [expr {$ascending ? "-increasing" : "-decreasing"}] $row]
     set ascending [expr {!$ascending}]
   }
-
-  # A synchronizer's first stage may be metastable, so it never ends a chain
-  # or a segment.
-  if {[scan_is_sync_first [lindex $order end 0]]} {
-    for {set index [expr {$count - 2}]} {$index >= 0} {incr index -1} {
-      if {![scan_is_sync_first [lindex $order $index 0]]} {
-        set flop  [lindex $order $index]
-        set order [linsert [lreplace $order $index $index] end $flop]
-        break
-      }
-    }
-  }
   return $order
 }
 
-# Splits a list into parts of equal size, the first parts taking the extra.
+# Second stage of a synchronizer, at most one inverter or buffer away
+proc scan_second_stage {block name} {
+  set nets [list [[[$block findInst $name] findITerm QN] getNet]]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        set inst   [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "SDFH*" $master] && [[$pin getMTerm] getName] eq "D"} {
+          return [$inst getName]
+        }
+        if {[regexp {^(INV|BUF)} $master] && [$pin isInputSignal]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  utl::error FLW 7207 "scan_stitch: no second stage found after $name"
+}
+
+# Puts each first stage right ahead of its second stage, so that in every
+# mode its output feeds that one flop only and never ends a chain.
+proc scan_insert_first_stages {order first_stages} {
+  set result {}
+  foreach flop $order {
+    if {[dict exists $first_stages [lindex $flop 0]]} {
+      lappend result [dict get $first_stages [lindex $flop 0]]
+    }
+    lappend result $flop
+  }
+  return $result
+}
+
+# Parts of a list, equal to one item
 proc scan_split {items parts} {
   set count  [llength $items]
   set result {}
@@ -124,8 +150,7 @@ proc scan_drive_port {block port_name net} {
   odb::dbNet_destroy $old_net
 }
 
-# Connects the flops of one chain from source_net in order and returns the
-# net of the last output, creating output nets where a flop has none.
+# Chain connection, returning the last output net
 proc scan_connect {block chain flops source_net} {
   set net $source_net
   set index 0
@@ -166,7 +191,11 @@ if {$unplaced > 0} {
 # Flops by clock domain
 # =============================================================================
 
-set domains [dict create]
+# A synchronizer's first stages are left out of the ordering and go back in
+# ahead of their second stages.
+set domains      [dict create]
+set first_stages [dict create]
+set total        0
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} {
     continue
@@ -175,8 +204,13 @@ foreach inst [$block getInsts] {
   if {$property eq "NULL"} {
     utl::error FLW 7203 "scan_stitch: [$inst getName] has no clock domain"
   }
-  dict lappend domains [$property getValue] \
-    [list [$inst getName] {*}[scan_center [$inst getBBox]]]
+  set flop [list [$inst getName] {*}[scan_center [$inst getBBox]]]
+  incr total
+  if {[scan_is_sync_first [$inst getName]]} {
+    dict set first_stages [scan_second_stage $block [$inst getName]] $flop
+  } else {
+    dict lappend domains [$property getValue] $flop
+  }
 }
 
 # =============================================================================
@@ -196,28 +230,32 @@ if {[$block getName] eq "abw_tile"} {
   }]]
   foreach pin $pins half $halves {
     set chain [lindex $pin 0]
-    set order [scan_serpentine $half [lindex $pin 1] 1]
+    set order [scan_insert_first_stages [scan_serpentine $half [lindex $pin 1] 1] $first_stages]
     lappend chains [list $chain clk "scan_in\[$chain\]" $order "scan_out\[$chain\]"]
   }
 } else {
-  # Chains 2c and 2c+1 take the core flops of the c-th quarter by x, nearest
-  # tile column c, and hand over to tile (0, c). The RTL wires the tiles of
-  # a column in series and the last one to the chain's output port.
+  # Chains 2c and 2c+1 run from their input pins through the tiles of column
+  # c and end on the core flops of the c-th quarter by x. Each output pin is
+  # then driven by a top flop and not from the far tile row, whose clock-tree
+  # latency and wire left scan_out without its output budget (top-place-2).
+  # The segment is reversed from a serpentine that starts at the west pins,
+  # so that it ends on its westmost stripe.
   set eighths [scan_split [lsort -integer -index 1 [dict get $domains clk]] 8]
   for {set column 0} {$column < 4} {incr column} {
-    set tile [$block findInst "tile_row\\\[0\\\].tile_col\\\[$column\\\].u_tile"]
+    set tile [$block findInst "tile_row\\\[3\\\].tile_col\\\[$column\\\].u_tile"]
     if {$tile eq "NULL"} {
-      utl::error FLW 7204 "scan_stitch: no tile in row 0, column $column"
+      utl::error FLW 7204 "scan_stitch: no tile in row 3, column $column"
     }
     set pins [lsort -integer -index 1 [lmap k {0 1} {
-      list $k {*}[scan_center [[$tile findITerm "scan_in\[$k\]"] getBBox]]
+      list $k {*}[scan_center [[$tile findITerm "scan_out\[$k\]"] getBBox]]
     }]]
     foreach pin $pins segment [lrange $eighths [expr {2 * $column}] [expr {2 * $column + 1}]] {
-      set k     [lindex $pin 0]
-      set chain [expr {2 * $column + $k}]
-      set input "scan_in\[$chain\]"
-      set order [scan_serpentine $segment [lindex [scan_port_xy $block $input] 0] 0]
-      lappend chains [list $chain clk $input $order [$tile findITerm "scan_in\[$k\]"]]
+      set k      [lindex $pin 0]
+      set chain  [expr {2 * $column + $k}]
+      set output "scan_out\[$chain\]"
+      set order [lreverse [scan_serpentine $segment [lindex [scan_port_xy $block $output] 0] 0]]
+      set order [scan_insert_first_stages $order $first_stages]
+      lappend chains [list $chain clk [$tile findITerm "scan_out\[$k\]"] $order $output]
     }
   }
 
@@ -226,17 +264,16 @@ if {[$block getName] eq "abw_tile"} {
   set input_y [lindex [scan_port_xy $block "scan_in\[8\]"] 1]
   set ys [lsort -integer [lmap flop $ring_flops {lindex $flop 2}]]
   set north_first [expr {$input_y > [lindex $ys [expr {[llength $ys] / 2}]]}]
-  set order [scan_serpentine $ring_flops 0 $north_first]
+  set order [scan_insert_first_stages [scan_serpentine $ring_flops 0 $north_first] $first_stages]
   lappend chains [list 8 ring_clk "scan_in\[8\]" $order "scan_out\[8\]"]
 }
 
 set planned 0
 foreach chain $chains {
   incr planned [llength [lindex $chain 3]]
-}
-set total 0
-dict for {domain flops} $domains {
-  incr total [llength $flops]
+  if {[scan_is_sync_first [lindex $chain 3 end 0]]} {
+    utl::error FLW 7208 "scan_stitch: chain [lindex $chain 0] ends on a synchronizer"
+  }
 }
 if {$planned != $total} {
   utl::error FLW 7205 "scan_stitch: $planned of $total scan flops are in a chain"
@@ -255,40 +292,21 @@ puts $chain_file [format "# %-5s  %-6s  %-70s  %s" chain order instance parity]
 foreach chain [lsort -integer -index 0 $chains] {
   lassign $chain number domain input flops sink
 
-  set port [$block findBTerm $input]
-  set source_net [$port getNet]
-  if {$source_net eq "NULL"} {
-    set source_net [odb::dbNet_create $block "scan_in_$number"]
-    $port connect $source_net
-  }
-  set last_net [scan_connect $block $number $flops $source_net]
-
-  set entries [list [list $input 0]]
-  set parity 0
-  foreach flop $flops {
-    set parity [expr {1 - $parity}]
-    lappend entries [list [lindex $flop 0] $parity]
-  }
-
-  if {[string match "scan_out*" $sink]} {
-    scan_drive_port $block $sink $last_net
-    lappend entries [list $sink $parity]
+  if {[string match "scan_in*" $input]} {
+    set entries [list [list $input 0]]
+    set port [$block findBTerm $input]
+    set source_net [$port getNet]
+    if {$source_net eq "NULL"} {
+      set source_net [odb::dbNet_create $block "scan_in_$number"]
+      $port connect $source_net
+    }
   } else {
-    # Tile scan input: cut it from the input port and follow the tiles of
-    # the column down to the output port.
-    $sink disconnect
-    $sink connect $last_net
-    set tile_pin $sink
+    # Tile column: the RTL wires the input pin through the tiles, so follow
+    # them from row 0 and cut the last tile's output from the output pin.
+    set tile_pin [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set entries [list [list "scan_in\[$number\]" 0]]
+    set net $tile_pin
     while {1} {
-      set tile [$tile_pin getInst]
-      set pin_name [[$tile_pin getMTerm] getName]
-      lappend entries [list "[$tile getName]/$pin_name" $parity]
-      set net [[$tile findITerm [string map {scan_in scan_out} $pin_name]] getNet]
-      set ports [$net getBTerms]
-      if {[llength $ports] > 0} {
-        lappend entries [list [[lindex $ports 0] getName] $parity]
-        break
-      }
       set tile_pin ""
       foreach pin [$net getITerms] {
         if {[[[$pin getInst] getMaster] isBlock] && [$pin isInputSignal]} {
@@ -296,10 +314,34 @@ foreach chain [lsort -integer -index 0 $chains] {
         }
       }
       if {$tile_pin eq ""} {
-        utl::error FLW 7206 "scan_stitch: chain $number ends inside the tiles"
+        utl::error FLW 7206 "scan_stitch: chain $number leaves the tiles early"
+      }
+      set tile [$tile_pin getInst]
+      set pin_name [[$tile_pin getMTerm] getName]
+      lappend entries [list "[$tile getName]/$pin_name" 0]
+      set output_pin [$tile findITerm [string map {scan_in scan_out} $pin_name]]
+      set net [$output_pin getNet]
+      if {$output_pin eq $input} {
+        break
       }
     }
+    set source_net $net
+    [$block findBTerm $sink] disconnect
   }
+  set last_net [scan_connect $block $number $flops $source_net]
+
+  set parity 0
+  foreach flop $flops {
+    set parity [expr {1 - $parity}]
+    lappend entries [list [lindex $flop 0] $parity]
+  }
+
+  if {[string match "scan_in*" $input]} {
+    scan_drive_port $block $sink $last_net
+  } else {
+    [$block findBTerm $sink] connect $last_net
+  }
+  lappend entries [list $sink $parity]
 
   set order 0
   foreach entry $entries {

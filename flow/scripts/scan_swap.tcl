@@ -15,8 +15,7 @@ set scan_en_net [$scan_en_port getNet]
 # Clock domain of a flop
 # =============================================================================
 
-# Follows a clock pin back through buffers, inverters and clock gates to the
-# input port that drives it, and returns the port's name.
+# Clock port behind buffers, inverters and clock gates
 proc scan_clock_source {iterm} {
   set visited {}
   while {1} {

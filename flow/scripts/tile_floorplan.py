@@ -90,11 +90,19 @@ def main():
     # Outline
     # =========================================================================
 
+    # Each flop is counted at the size of the scan flop that replaces it
+    # after the floorplan, so the core holds 58% with scan in.
     cell_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() == "CORE" or master.getType().startswith("CORE_"):
-            cell_area += master.getWidth() * master.getHeight() / dbu / dbu
+        if not (master.getType() == "CORE" or master.getType().startswith("CORE_")):
+            continue
+        scan_name = re.sub(r"^DFFHQN(x\d+)_", r"SDFH\1_", master.getName())
+        if scan_name != master.getName():
+            master = db.findMaster(scan_name)
+            if master is None:
+                sys.exit(f"tile_floorplan: no scan flop {scan_name}")
+        cell_area += master.getWidth() * master.getHeight() / dbu / dbu
 
     # Four tile rows by TILE_COLS columns give an array 4/TILE_COLS times as
     # wide as high. TILE_ASPECT stretches that further, because the top's

@@ -55,8 +55,10 @@ by_block = collections.defaultdict(list)
 rows = 0
 for line in text.splitlines():
     fields = line.replace("(VIOLATED)", "").split()
-    if len(fields) < 4 or "/" not in fields[0]:
+    if len(fields) < 4 or fields[0] in ("Endpoint", "max_delay/setup"):
         continue
+    if fields[1] in ("(output)", "(input)"):
+        fields = [fields[0] + "/port"] + fields[2:]
     try:
         slack = float(fields[-1])
     except ValueError:

@@ -82,9 +82,8 @@ export PDN_TCL     = $(FLOW_DIR)/scripts/top_pdn.tcl
 # Scan
 # =============================================================================
 
-# Flops become scan flops in POST_FLOORPLAN_TCL and chains are stitched by
-# location in POST_GLOBAL_PLACE_SKIP_IO_TCL. Both hooks stay unset until the
-# scan scripts are added to flow/scripts.
+# Flops become scan flops after the floorplan, and chains are stitched by
+# location after global placement.
 
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
