@@ -40,6 +40,11 @@ def read_block(path):
     return db.getChip().getBlock(), db.getTech()
 
 
+def overlap(box, rect):
+    return (box.xMin() < rect.xMax() and rect.xMin() < box.xMax()
+            and box.yMin() < rect.yMax() and rect.yMin() < box.yMax())
+
+
 def layer_level(tech, name):
     return tech.findLayer(name).getRoutingLevel()
 
@@ -139,6 +144,71 @@ else:
     check(widest <= CHANNEL_LIMIT + 1e-6,
           f"channels between tiles at most {CHANNEL_LIMIT:g} um (widest {widest:.2f} um, "
           f"in {os.path.basename(top_odb)})")
+
+# =============================================================================
+# SRAM at the top
+# =============================================================================
+
+if top_odb is not None:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import top_floorplan
+    core = block.getCoreArea()
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeram")]
+    check(len(srams) == 1, f"one SRAM at the top ({len(srams)} found)")
+    for sram in srams:
+        box = sram.getBBox()
+        check(sram.getOrient() == top_floorplan.SRAM_ORIENT,
+              f"SRAM in {sram.getOrient()}, pins facing the scheduler need {top_floorplan.SRAM_ORIENT}")
+        check(box.xMin() == core.xMin(), "SRAM flush with the west core edge "
+              f"({(box.xMin() - core.xMin()) / dbu:.3f} um off)")
+        halo = int(round(top_floorplan.MACRO_HALO * dbu))
+        keep_out = odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+        intruders = [inst.getName() for inst in block.getInsts()
+                     if not inst.getMaster().isBlock() and inst.isPlaced()
+                     and inst.getMaster().getType() not in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER")
+                     and overlap(inst.getBBox(), keep_out)]
+        check(not intruders, f"no cell within the SRAM keep-out of {top_floorplan.MACRO_HALO:g} um "
+              f"({len(intruders)} inside)")
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+def read_chains(path):
+    chains = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit(f"check_floorplan: unparsed chain line: {line.rstrip()}")
+        chains.setdefault(int(fields[0]), []).append(fields[2])
+    return chains
+
+
+for level, results, expected in (("tile", arguments.tile_results, 2),
+                                 ("top", arguments.top_results, 9)):
+    path = os.path.join(results, "scan_chains.txt")
+    if level == "top" and top_odb is None:
+        print("note: no placed top, so its chains are not checked")
+        continue
+    check(os.path.exists(path), f"{level} scan chain file present")
+    if not os.path.exists(path):
+        continue
+    chains = read_chains(path)
+    check(len(chains) == expected, f"{level} has {len(chains)} scan chains, target {expected}")
+    flops = {number: [name for name in names[1:-1] if "/" not in name]
+             for number, names in chains.items()}
+    ends = [number for number, names in flops.items()
+            if names and re.search(r"stage1_q", names[-1])]
+    check(not ends, f"no {level} chain ends on a synchronizer's first stage ({ends})")
+    domain_lengths = {}
+    for number, names in flops.items():
+        domain = "ring" if level == "top" and number == 8 else "core"
+        domain_lengths.setdefault(domain, []).append(len(names))
+    for domain, lengths in domain_lengths.items():
+        check(max(lengths) - min(lengths) <= 2,
+              f"{level} {domain}-clock chains balanced ({min(lengths)} to {max(lengths)} own flops)")
 
 print(f"{len(failures)} floorplan violations")
 sys.exit(1 if failures else 0)

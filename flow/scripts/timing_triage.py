@@ -70,6 +70,18 @@ for line in text.splitlines():
 if rows == 0 and "No paths" not in text:
     raise SystemExit("timing_triage: no endpoint line parsed")
 
+summary = os.path.join(os.environ["REPORTS_DIR"], f"triage_{stage}_summary.txt")
+tcl(f"report_worst_slack -max > {summary}")
+tcl(f"report_tns >> {summary}")
+tcl(f"report_worst_slack -min >> {summary}")
+with open(summary) as handle:
+    figures = re.findall(r"(worst slack|tns) (max|min) (-?[\d.]+)", handle.read())
+if len(figures) != 3:
+    raise SystemExit("timing_triage: slack summary not found")
+for name, kind, value in figures:
+    label = {"max": "setup", "min": "hold"}[kind] if name == "worst slack" else "setup tns"
+    print(f"{label:12s} {float(value):9.2f} ps")
+
 print(f"failing setup endpoints (first {limit}): {rows}")
 print(f"{'block':48s} {'count':>6s} {'worst ps':>9s} {'sum ps':>10s}")
 for name, slacks in sorted(by_block.items(), key=lambda item: min(item[1])):
