@@ -881,6 +881,12 @@ The die is 335 um wide: a 20 um west band, four 70 um tile columns, three
 10 um channels and a core margin of 2.5 um on each side. It is 360 um high: a
 23 um north band, four 70 um tile rows, two 12 um channels, a 16 um spine, a
 12 um south band and the two margins. Its aspect ratio is 1.07.
+These are the plan's estimates. The floorplan script derives the same bands
+from the synthesized netlist and the tile's abstract, and with the tile of
+run tile-route-3 (88.56 by 73.44 um, scan flops in) it gives a die of 384.5 by
+380.7 um: a 15.1 um west band, 2.16 um channels between tile columns,
+11.34 um channels between tile rows, a 22.1 um spine, a 20.5 um north band and
+a 17.3 um south band. The outline is frozen at RTL freeze.
 
 The bands are sized from routing and pins rather than from cell area:
 

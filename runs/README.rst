@@ -11,29 +11,36 @@ in ps. Hold is the worst hold slack at FF where the run reached the clock
 tree. Cells count placed standard cells without taps and fillers. A dash marks
 a figure that the run did not produce.
 
-=================  ============  =====  =======  ======  ========  =====  ======  ========
-Run                Stage         WNS    TNS      Hold    Overflow  DRC    Cells   Area um2
-=================  ============  =====  =======  ======  ========  =====  ======  ========
-tile-synth-1       synthesis     \-     \-       \-      \-        \-     26,134  3,404
-tile-gp-1          global place  -24.0  -388.6   \-      \-        \-     \-      \-
-top-gp-1           global place  -148.5 -391.5   \-      \-        \-     \-      \-
-tile-route-1       detail route  -1.2   -3.0     \-      0         16     28,103  \-
-top-place-1        detail place  0.3    0.0      \-      \-        \-     \-      \-
-tile-route-2       global route  -15.7  -58.7    \-      0         \-     28,498  4,010
-top-place-2        detail place  -67.2  -67.2    \-      \-        \-     18,604  3,175
-=================  ============  =====  =======  ======  ========  =====  ======  ========
+=================  ============  ======  =======  ======  ========  =====  ======  ========
+Run                Stage         WNS     TNS      Hold    Overflow  DRC    Cells   Area um2
+=================  ============  ======  =======  ======  ========  =====  ======  ========
+tile-synth-1       synthesis     \-      \-       \-      \-        \-     26,134  3,404
+tile-gp-1          global place  -24.0   -388.6   \-      \-        \-     \-      \-
+top-gp-1           global place  -148.5  -391.5   \-      \-        \-     \-      \-
+tile-route-1       detail route  -1.2    -3.0     \-      0         16     28,103  \-
+top-place-1        detail place  0.3     0.0      \-      \-        \-     \-      \-
+tile-route-2       detail route  -15.7   -58.7    \-      0         3,256  28,498  4,010
+top-place-2        detail place  -67.2   -67.2    \-      \-        \-     18,604  3,175
+tile-route-3       clock tree    0.0     0.0      9.8     \-        \-     28,328  4,052
+tile-route-3       global route  -2.1    -4.4     \-      0         \-     \-      \-
+top-place-3        detail place  -6.1    -6.1     \-      \-        \-     18,848  3,198
+=================  ============  ======  =======  ======  ========  =====  ======  ========
 
-The figures of tile-route-1 at the clock tree and global route stages come
-from the timing of the post-clock-tree repair. Its DRC column is the router's
-own count when the run was stopped. The cells of tile-route-2 are counted
-after the clock tree and its repair.
+The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
+and their DRC column is the router's own count when the run was stopped.
+Cells of the tile runs after the clock tree include its buffers and hold
+repair. Top runs count the top's own cells; the 16 tiles and the SRAM are
+macros. tile-route-3 was still in detailed routing when this table was
+written.
 
 2 Records
 =========
 
 The records below give the cause and the fix of each decision.
 
-- :doc:`tile-gp-1`
-- :doc:`top-gp-1`
-- :doc:`tile-route-1`
-- :doc:`top-place-2`
+- `tile-gp-1 <tile-gp-1.rst>`_
+- `top-gp-1 <top-gp-1.rst>`_
+- `tile-route-1 <tile-route-1.rst>`_
+- `tile-route-2 <tile-route-2.rst>`_
+- `top-place-2 <top-place-2.rst>`_
+- `top-place-3 <top-place-3.rst>`_

@@ -1,6 +1,6 @@
-===========================================
+=========================================
 top-gp-1: first top placement and the die
-===========================================
+=========================================
 
 The first top placement used tile views from a tile at global placement and
 the plan's bands. Global placement reported a worst slack of -209 ps, on paths

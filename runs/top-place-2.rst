@@ -1,6 +1,6 @@
-=================================================
+==================================================
 top-place-2: top placement with scan and the views
-=================================================
+==================================================
 
 This run placed ``serchio_abw`` with scan flops, using tile views written from
 the tile of tile-route-2 after its clock tree. The die was 370.7 by 369.9 um,
@@ -23,10 +23,4 @@ The floorplan check of this run also found 72 cells inside the SRAM's 2.16 um
 keep-out, because the keep-out was only used to size the west band. The top
 floorplan now places a blockage over it.
 
-====================  ========  ======================
-Figure                Before    After (top-place-3)
-====================  ========  ======================
-WNS (ps)              -67.2     see the run table
-Failing endpoints     1         see the run table
-Cells in keep-out     72        see the run table
-====================  ========  ======================
+The figures after both fixes are in top-place-3.

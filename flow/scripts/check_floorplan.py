@@ -111,7 +111,7 @@ check(not too_high, f"tile pins at or below {TILE_TOP_LAYER} ({len(too_high)} ab
 # Tiles at the top
 # =============================================================================
 
-top_stages = ["3_3_place_gp.odb", "2_floorplan.odb", "2_2_floorplan_macro.odb"]
+top_stages = ["3_5_place_dp.odb", "3_3_place_gp.odb", "2_floorplan.odb", "2_2_floorplan_macro.odb"]
 top_odb = next((os.path.join(arguments.top_results, name) for name in top_stages
                 if os.path.exists(os.path.join(arguments.top_results, name))), None)
 if top_odb is None:

@@ -212,7 +212,6 @@ def plan(block):
         "west": west, "array": (origin + west, origin + west + array_width),
         "spine": (origin + spine_y[0], origin + spine_y[1]),
         "sram": (sram_y, sram_y + sram_height),
-        "sram_box": (origin, sram_y, origin + sram_width, sram_y + sram_height),
         "channels": (CHANNEL_X, channel_y), "placements": placements,
         "bands": {"north": north, "south": south, "spine": spine, "west": west},
     }
@@ -310,19 +309,6 @@ def main():
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} "
                      f"-orientation {orient}")
 
-    # Keep-out around the SRAM, so that its pins stay reachable and no cell
-    # abuts its edge. It is a ring of three strips: a blockage over the macro
-    # itself counts its area twice and made global placement diverge.
-    dbu = geometry["dbu"]
-    left, bottom, right, top = geometry["sram_box"]
-    strips = [(left, top, right + MACRO_HALO, top + MACRO_HALO),
-              (left, bottom - MACRO_HALO, right + MACRO_HALO, bottom),
-              (right, bottom, right + MACRO_HALO, top)]
-    lines.append("")
-    lines.append("# SRAM keep-out")
-    for strip in strips:
-        box = [round(value * dbu) for value in strip]
-        lines.append("odb::dbBlockage_create $block " + " ".join(str(value) for value in box))
     lines += pass_regions(block, geometry)
     with open(os.path.join(out_dir, "macros.tcl"), "w") as macros:
         macros.write("\n".join(lines) + "\n")

@@ -78,6 +78,12 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PDN_TCL     = $(FLOW_DIR)/scripts/top_pdn.tcl
 
+# Rows stop 2.16 um short of every macro, which keeps cells out of the
+# SRAM's keep-out and off the tile edges. The platform's 2 um left cells
+# between 2.0 and 2.16 um of the SRAM.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
 # =============================================================================
 # Scan
 # =============================================================================
