@@ -23,6 +23,7 @@ tile-route-2       detail route  -15.7   -58.7    \-      0         3,256  28,49
 top-place-2        detail place  -67.2   -67.2    \-      \-        \-     18,604  3,175
 tile-route-3       clock tree    0.0     0.0      9.8     \-        \-     28,328  4,052
 tile-route-3       global route  -2.1    -4.4     \-      0         \-     \-      \-
+tile-route-3       detail route  \-      \-       \-      \-        40     \-      \-
 top-place-3        detail place  -6.1    -6.1     \-      \-        \-     18,848  3,198
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
@@ -30,8 +31,10 @@ The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
 and their DRC column is the router's own count when the run was stopped.
 Cells of the tile runs after the clock tree include its buffers and hold
 repair. Top runs count the top's own cells; the 16 tiles and the SRAM are
-macros. tile-route-3 was still in detailed routing when this table was
-written.
+macros. tile-route-3 had reached 40 router violations after its fifth
+optimization pass of detailed routing (13,552 after the first) and was in its
+guide-tile passes when this table was written; its GDS and sign-off are not
+run.
 
 2 Records
 =========

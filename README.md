@@ -60,7 +60,8 @@ the top not at all, so no level has a GDS or a full `signoff run` yet.
   scan paths between flops on different clock-gate branches. Chains ordered by
   clock gate are expected to need far fewer.
 - Detailed routing of the tile converges slowly: tile-route-1 still had 16
-  violations after 80 minutes of routing.
+  violations after 80 minutes of routing, and tile-route-3 had 40 after its
+  fifth optimization pass.
 - The RTL is not frozen.
 
 ## Building and testing
@@ -72,7 +73,7 @@ sign-off tool. `.ci/run` installs what is missing and runs the test command:
 
     make ci
 
-`make ci` runs the lock, design, bench, coverage and mutants checks of
+`make ci` takes about 25 minutes on 8 threads. It runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the tile through global
 placement, `signoff run --early` at both levels and the floorplan check. Other
 targets: `make synth-tile`, `place-tile`, `route-tile`, `gds-tile`,
