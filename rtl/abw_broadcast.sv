@@ -93,7 +93,6 @@ module abw_broadcast (
   logic [2:0]   input_kind_next;
   logic         input_move;
   logic [255:0] input_data;
-  logic         input_clock;
 
   logic [2:0]   stage_full;
   logic [2:0]   stage_full_next;
@@ -105,15 +104,13 @@ module abw_broadcast (
   assign input_full_next = accept || (input_full && !input_move);
   assign input_kind_next = accept ? accept_kind : input_kind;
 
-  abw_clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (input_clock)
-  );
-
-  always_ff @(posedge input_clock) begin
-    input_data <= op_data;
+  // An enable rather than a clock gate: the gate's enable would come almost
+  // straight from op_valid, and a gate sits well ahead of its registers in
+  // the clock tree.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_data <= op_data;
+    end
   end
 
   always_ff @(posedge clk) begin

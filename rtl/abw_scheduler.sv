@@ -445,19 +445,15 @@ module abw_scheduler (
   assign queue_entry = {k_seq_q, q_seq_q, k_block_q, q_block_q};
   assign pop         = pair_valid & pair_ready;
 
+  // Entries take enables rather than clock gates, because the write follows
+  // fd_ready from the port within the cycle.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    logic                   entry_clk;
     logic [ENTRY_WIDTH-1:0] entry_q;
 
-    abw_clock_gate u_gate_entry (
-      .clk       (clk),
-      .enable    (transfer & (write_pointer_q == 2'(e))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= queue_entry;
+    always_ff @(posedge clk) begin
+      if (transfer && write_pointer_q == 2'(e)) begin
+        entry_q <= queue_entry;
+      end
     end
 
     assign queue_q[e] = entry_q;

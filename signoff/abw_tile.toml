@@ -34,6 +34,15 @@ name = "shift"
 sdc  = ["flow/constraints/abw_tile.sdc"]
 
 # =============================================================================
+# Power
+# =============================================================================
+
+# The full-rate schedule run keeps the lanes busy every cycle, as the top's
+# sustained workload does.
+[power]
+workload = "test=tile_schedule"
+
+# =============================================================================
 # Port budgets
 # =============================================================================
 

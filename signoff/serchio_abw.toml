@@ -2,7 +2,7 @@
 # serchio_abw.toml : sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/serchio_abw.limits.toml"
+include = ["signoff/serchio_abw.limits.toml", "signoff/serchio_abw.bumps.toml"]
 design  = "designs/serchio_abw.json"
 
 [files]

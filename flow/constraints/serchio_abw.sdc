@@ -152,4 +152,10 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   # The hold check of those paths stays at the launching edge.
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+  # Into the ring clock's flops, the crossing's 941 ps bound would hold
+  # scan_en to the core cycle counted from the registers' mean clock
+  # arrival. Both sign-off modes hold scan_en constant, so these paths are
+  # left out of the flow's repair.
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

@@ -54,6 +54,31 @@ proc scan_serpentine {flops start_x north_first} {
   return $order
 }
 
+# Orders flops by the net on their clock pin, each group as a serpentine,
+# and the groups by the middle of their x span from start_x. Consecutive
+# flops then share a branch of the clock tree, and few scan hops need hold
+# repair.
+proc scan_by_clock {block flops start_x north_first} {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[[$block findInst [lindex $flop 0]] findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  set means {}
+  dict for {name members} $groups {
+    set xs [lmap flop $members {lindex $flop 1}]
+    lappend means [list $name [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}]]
+  }
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set center [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+  set means [lsort -real -index 1 [expr {$start_x <= $center ? "-increasing" : "-decreasing"}] $means]
+  set order {}
+  foreach entry $means {
+    lappend order {*}[scan_serpentine [dict get $groups [lindex $entry 0]] $start_x $north_first]
+  }
+  return $order
+}
+
 # Second stage of a synchronizer, at most one inverter or buffer away
 proc scan_second_stage {block name} {
   set nets [list [[[$block findInst $name] findITerm QN] getNet]]
@@ -240,7 +265,20 @@ if {[$block getName] eq "abw_tile"} {
   # latency and wire left scan_out without its output budget (top-place-2).
   # The segment is reversed from a serpentine that starts at the west pins,
   # so that it ends on its westmost stripe.
-  set eighths [scan_split [lsort -integer -index 1 [dict get $domains clk]] 8]
+  # Each chain first takes the core flop nearest its input pin, so that in
+  # function mode the pin reaches a flop and not the far tile's scan input,
+  # which missed the input budget from the west edge (top-cts-1).
+  set pool [dict get $domains clk]
+  set entry_flops [dict create]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lassign [scan_port_xy $block "scan_in\[$chain\]"] port_x port_y
+    set nearest [lindex [lsort -integer -index 1 [lmap flop $pool {
+      list $flop [expr {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y)}]
+    }]] 0 0]
+    dict set entry_flops $chain $nearest
+    set pool [lsearch -all -inline -not -exact $pool $nearest]
+  }
+  set eighths [scan_split [lsort -integer -index 1 $pool] 8]
   for {set column 0} {$column < 4} {incr column} {
     set tile [$block findInst "tile_row\\\[3\\\].tile_col\\\[$column\\\].u_tile"]
     if {$tile eq "NULL"} {
@@ -253,7 +291,7 @@ if {[$block getName] eq "abw_tile"} {
       set k      [lindex $pin 0]
       set chain  [expr {2 * $column + $k}]
       set output "scan_out\[$chain\]"
-      set order [lreverse [scan_serpentine $segment [lindex [scan_port_xy $block $output] 0] 0]]
+      set order [lreverse [scan_by_clock $block $segment [lindex [scan_port_xy $block $output] 0] 0]]
       set order [scan_insert_first_stages $order $first_stages]
       lappend chains [list $chain clk [$tile findITerm "scan_out\[$k\]"] $order $output]
     }
@@ -264,11 +302,16 @@ if {[$block getName] eq "abw_tile"} {
   set input_y [lindex [scan_port_xy $block "scan_in\[8\]"] 1]
   set ys [lsort -integer [lmap flop $ring_flops {lindex $flop 2}]]
   set north_first [expr {$input_y > [lindex $ys [expr {[llength $ys] / 2}]]}]
-  set order [scan_insert_first_stages [scan_serpentine $ring_flops 0 $north_first] $first_stages]
+  set order [scan_insert_first_stages [scan_by_clock $block $ring_flops 0 $north_first] $first_stages]
   lappend chains [list 8 ring_clk "scan_in\[8\]" $order "scan_out\[8\]"]
 }
 
 set planned 0
+if {[info exists entry_flops]} {
+  incr planned [dict size $entry_flops]
+} else {
+  set entry_flops [dict create]
+}
 foreach chain $chains {
   incr planned [llength [lindex $chain 3]]
   if {[scan_is_sync_first [lindex $chain 3 end 0]]} {
@@ -303,9 +346,31 @@ foreach chain [lsort -integer -index 0 $chains] {
   } else {
     # Tile column: the RTL wires the input pin through the tiles, so follow
     # them from row 0 and cut the last tile's output from the output pin.
-    set tile_pin [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set net [[$block findBTerm "scan_in\[$number\]"] getNet]
     set entries [list [list "scan_in\[$number\]" 0]]
-    set net $tile_pin
+    set parity  0
+    if {[dict exists $entry_flops $number]} {
+      set entry [$block findInst [lindex [dict get $entry_flops $number] 0]]
+      set first_tile_pin ""
+      foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock] && [$pin isInputSignal]} {
+          set first_tile_pin $pin
+        }
+      }
+      if {$first_tile_pin eq ""} {
+        utl::error FLW 7209 "scan_stitch: chain $number reaches no tile"
+      }
+      $first_tile_pin disconnect
+      [$entry findITerm SI] connect $net
+      set net [[$entry findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_${number}_entry"]
+        [$entry findITerm QN] connect $net
+      }
+      $first_tile_pin connect $net
+      set parity 1
+      lappend entries [list [$entry getName] $parity]
+    }
     while {1} {
       set tile_pin ""
       foreach pin [$net getITerms] {
@@ -318,7 +383,7 @@ foreach chain [lsort -integer -index 0 $chains] {
       }
       set tile [$tile_pin getInst]
       set pin_name [[$tile_pin getMTerm] getName]
-      lappend entries [list "[$tile getName]/$pin_name" 0]
+      lappend entries [list "[$tile getName]/$pin_name" $parity]
       set output_pin [$tile findITerm [string map {scan_in scan_out} $pin_name]]
       set net [$output_pin getNet]
       if {$output_pin eq $input} {
@@ -330,7 +395,9 @@ foreach chain [lsort -integer -index 0 $chains] {
   }
   set last_net [scan_connect $block $number $flops $source_net]
 
-  set parity 0
+  if {[string match "scan_in*" $input]} {
+    set parity 0
+  }
   foreach flop $flops {
     set parity [expr {1 - $parity}]
     lappend entries [list [lindex $flop 0] $parity]

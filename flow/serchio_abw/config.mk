@@ -104,8 +104,15 @@ export PLACE_DENSITY = 0.60
 # Clock tree
 # =============================================================================
 
+# The stock tree over the tiles' obstructions put the gated branches up to
+# 225 ps apart. Without obstruction avoidance, and with levels kept even
+# across clock gates, the branches are closer, and top_clock_balance.tcl
+# evens the rest (run top-cts-1).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -balance_levels
+
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # =============================================================================
