@@ -29,10 +29,10 @@ TOP_FLOW  = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/serchio_abw/config.mk \
 TILE_RESULTS := $(TILE)/results/asap7/abw_tile/base
 TOP_RESULTS  := $(TOP)/results/asap7/serchio_abw/base
 
-# Global placement is the last step that CI runs, and the step whose database
-# the tile abstract comes from until the tile is routed.
+# Global placement is the last step that CI runs. The tile's abstract and
+# timing views come from its routed database.
 PLACE_STEPS     = do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-ABSTRACT_SOURCE ?= 3_3_place_gp
+ABSTRACT_SOURCE ?= 6_final
 
 SIGNOFF       = signoff run -j $(NUM_CORES)
 BENCH_CHECKS ?= design,bench
@@ -48,7 +48,7 @@ staged = @mkdir -p $(dir $(1)); \
   fi
 
 .PHONY: all synth-tile place-tile route-tile gds-tile abstract-tile synth-top place-top \
-        bench model early check-floorplan ci clean
+        route-top gds-top bumps bench model early check-floorplan ci clean
 
 all: place-tile synth-top
 
@@ -73,9 +73,9 @@ place-tile: synth-tile
 	    RUN_LOG_NAME_STEM=2_0_tile_floorplan && \
 	  $(TILE_FLOW) $(PLACE_STEPS))
 
-abstract-tile: place-tile
+abstract-tile: gds-tile
 	$(call staged,$(TILE)/stamps/abstract, \
-	  $(TILE)/stamps/place $(TILE_CONFIG) flow/scripts/tile_views.tcl, \
+	  $(TILE)/stamps/gds $(TILE_CONFIG) flow/scripts/tile_views.tcl, \
 	  rm -rf $(TILE)/views && \
 	  for corner in slow typical fast; do \
 	    $(TILE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/tile_views.tcl \
@@ -84,7 +84,7 @@ abstract-tile: place-tile
 	  done)
 
 # Placement repair, clock tree and routing continue from global placement,
-# and the finish step writes the GDS.
+# and the finish step writes the GDS and the extracted parasitics.
 ROUTE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
               do-cts do-grt do-route
 
@@ -94,10 +94,15 @@ route-tile: place-tile
 	  $(TILE_FLOW) clean_cts clean_route && \
 	  $(TILE_FLOW) $(ROUTE_STEPS))
 
+# Fill and a first final report, then Vt swaps on the last failing paths,
+# which leave the routing as it is, then the final report again and the GDS.
 gds-tile: route-tile
 	$(call staged,$(TILE)/stamps/gds, \
-	  $(TILE)/stamps/route, \
-	  $(TILE_FLOW) do-finish)
+	  $(TILE)/stamps/route flow/scripts/eco_vt_swap.tcl, \
+	  $(TILE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_vt_swap.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_vt_swap && \
+	  $(TILE_FLOW) do-6_report do-gds)
 
 # =============================================================================
 # Top
@@ -113,9 +118,11 @@ synth-top:
 	  flow/scripts/top_canonicalize.tcl, \
 	  $(TOP_FLOW) clean_synth do-yosys-canonicalize do-yosys)
 
+# The top follows the content of the tile's views, not the tile's own steps.
 place-top: synth-top abstract-tile
 	$(call staged,$(TOP)/stamps/place, \
-	  $(TOP)/stamps/synth $(TILE)/stamps/abstract $(TOP_CONFIG) \
+	  $(TOP)/stamps/synth $(TILE)/views/abw_tile.lef $(TILE)/views/abw_tile_slow.lib \
+	  $(TILE)/views/abw_tile_typical.lib $(TILE)/views/abw_tile_fast.lib $(TOP_CONFIG) \
 	  flow/scripts/top_floorplan.py flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl \
 	  flow/scripts/scan_stitch.tcl, \
 	  $(TOP_FLOW) clean_floorplan clean_place && \
@@ -124,13 +131,34 @@ place-top: synth-top abstract-tile
 	    RUN_LOG_NAME_STEM=2_0_top_floorplan && \
 	  $(TOP_FLOW) $(PLACE_STEPS) do-3_4_place_resized do-3_5_place_dp)
 
+TOP_ROUTE_STEPS = do-3_place do-3_place.sdc do-cts do-grt do-route
+
+route-top: place-top
+	$(call staged,$(TOP)/stamps/route, \
+	  $(TOP)/stamps/place flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
+	  flow/scripts/top_clock_balance.tcl, \
+	  $(TOP_FLOW) clean_cts clean_route && \
+	  $(TOP_FLOW) $(TOP_ROUTE_STEPS))
+
+gds-top: route-top
+	$(call staged,$(TOP)/stamps/gds, \
+	  $(TOP)/stamps/route flow/scripts/top_final_report.tcl, \
+	  $(TOP_FLOW) do-finish do-gds)
+
+# The bump feed points follow the top's power grid, which is fixed at the
+# floorplan.
+bumps: place-top
+	openroad -no_splash -exit -python flow/scripts/bump_sources.py \
+	  $(TOP_RESULTS)/2_floorplan.odb signoff/serchio_abw.bumps.toml
+	git diff --exit-code signoff/serchio_abw.bumps.toml
+
 # =============================================================================
 # Checks
 # =============================================================================
 
 bench:
-	$(SIGNOFF) signoff/abw_tile.toml    --only $(BENCH_CHECKS) --out $(BUILD)/signoff_abw_tile
-	$(SIGNOFF) signoff/serchio_abw.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff_serchio_abw
+	$(SIGNOFF) signoff/abw_tile.toml    --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench/abw_tile
+	$(SIGNOFF) signoff/serchio_abw.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench/serchio_abw
 
 model:
 	python3 -m pytest -q tests/model
@@ -146,19 +174,140 @@ check-floorplan: place-tile
 	  --tile-results $(TILE_RESULTS) --top-results $(TOP_RESULTS) \
 	  flow/abw_tile/config.mk flow/serchio_abw/config.mk
 
-# Shifts random patterns through every chain of the stitched netlists. The
-# top simulates its tiles from the tile's own netlist.
-SCAN_SIM        = python3 flow/scripts/scan_shift_sim.py --jobs $(NUM_CORES)
-SCAN_SIM_SOURCE ?= $(ABSTRACT_SOURCE)
+# Shifts random patterns through every chain of the final netlists. The top
+# simulates its tiles from the tile's own netlist.
+SCAN_SIM = python3 flow/scripts/scan_shift_sim.py --jobs $(NUM_CORES)
 
 .PHONY: scan-sim
-scan-sim: place-tile place-top
+scan-sim: gds-tile gds-top
 	$(SCAN_SIM) --work $(BUILD)/scan_sim/abw_tile \
-	  --odb $(TILE_RESULTS)/$(SCAN_SIM_SOURCE).odb --chains $(TILE_RESULTS)/scan_chains.txt
+	  --odb $(TILE_RESULTS)/6_final.odb --chains $(TILE_RESULTS)/scan_chains.txt
 	$(SCAN_SIM) --work $(BUILD)/scan_sim/serchio_abw \
-	  --odb $(TOP_RESULTS)/3_3_place_gp.odb --chains $(TOP_RESULTS)/scan_chains.txt \
-	  --tile-odb $(TILE_RESULTS)/$(SCAN_SIM_SOURCE).odb \
+	  --odb $(TOP_RESULTS)/6_final.odb --chains $(TOP_RESULTS)/scan_chains.txt \
+	  --tile-odb $(TILE_RESULTS)/6_final.odb \
 	  --tile-chains $(TILE_RESULTS)/scan_chains.txt
+
+# Four-state simulation of both levels through reset and an idle spell. Any
+# control output left X or Z fails.
+.PHONY: reset-sim
+reset-sim:
+	python3 flow/scripts/reset_sim.py --work $(BUILD)/reset_sim
+
+# =============================================================================
+# Own checks on the finished levels
+# =============================================================================
+
+# Sign-off writes each level's netlist to layout/final.v and its parasitics
+# to parasitics/SS.spef, TT.spef and FF.spef. The top's run reads the tile's
+# verdict from the default folder.
+TILE_SIGNOFF ?= $(BUILD)/signoff/abw_tile
+TOP_SIGNOFF  ?= $(BUILD)/signoff/serchio_abw
+CHECKS       ?= $(BUILD)/checks
+
+TILE_FINAL_ODB  ?= $(TILE_RESULTS)/6_final.odb
+TILE_FINAL_SPEF ?= $(TILE_RESULTS)/6_final.spef
+TOP_FINAL_ODB   ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_SPEF  ?= $(TOP_RESULTS)/6_final.spef
+TILE_VIEWS      ?= $(TILE)/views
+
+CLOCK_CORNERS ?= slow typical fast
+FLAT_CORNERS  ?= slow fast
+CHECK_MODES   ?= func shift
+
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIB  = $(ASAP7_LIB)/fakeram7_256x32.lib
+VT_TAGS   = L R SL
+
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# ASAP7's clock gates pass no rising edge in OpenSTA while ENA or SE is held
+# at 1, so shift mode would leave every gated register unclocked. These
+# copies drop the condition on the falling arc that causes it.
+MENDED_LIBS = $(foreach vt,$(VT_TAGS),$(foreach tag,SS TT FF, \
+                $(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(tag)_nldm_220123.lib))
+
+$(CHECKS)/liberty/%.lib: $(ASAP7_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@
+
+# $(call cell_libs,CORNER) lists the standard cells' Liberty at one corner.
+cell_libs = $(foreach vt,$(VT_TAGS), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(call corner_tag,$(1))_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(call corner_tag,$(1))_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_$(call corner_tag,$(1))_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(call corner_tag,$(1))_nldm_211120.lib.gz \
+  $(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(call corner_tag,$(1))_nldm_220123.lib)
+
+# $(call clock_run,LEVEL,ODB,SPEF,CORNER,MODE,MACRO_LIBS)
+clock_run = echo "== clock_report $(1) $(4) $(5)"; \
+  SIGNOFF_MODE=$(5) CLOCK_CORNER=$(4) CLOCK_ODB=$(2) CLOCK_SPEF=$(3) \
+  CLOCK_SDC=flow/constraints/$(1).sdc CLOCK_REPORT=$(CHECKS)/clock/$(1)_$(4)_$(5).txt \
+  LIBERTY="$(strip $(call cell_libs,$(4)) $(6))" \
+  openroad -no_splash -threads $(NUM_CORES) -exit flow/scripts/clock_report.tcl
+
+# $(call flat_run,CORNER,MODE)
+flat_run = echo "== flat_timing $(1) $(2)"; \
+  SIGNOFF_MODE=$(2) FLAT_CORNER=$(1) FLAT_SDC=flow/constraints/serchio_abw.sdc \
+  FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+  FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(call corner_tag,$(1)).spef \
+  FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(call corner_tag,$(1)).spef \
+  FLAT_REPORT=$(CHECKS)/flat/$(2)_$(1).txt \
+  LIBERTY="$(strip $(call cell_libs,$(1)) $(SRAM_LIB))" \
+  sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/flat_timing.tcl
+
+.PHONY: clock-report vt-share flat-timing acc-ports
+
+# Every run goes ahead after a failure, and any failure fails the target.
+clock-report: $(MENDED_LIBS)
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CHECK_MODES), \
+	  $(call clock_run,abw_tile,$(TILE_FINAL_ODB),$(TILE_FINAL_SPEF),$(corner),$(mode)) || status=1; \
+	  $(call clock_run,serchio_abw,$(TOP_FINAL_ODB),$(TOP_FINAL_SPEF),$(corner),$(mode), \
+	    $(SRAM_LIB) $(TILE_VIEWS)/abw_tile_$(corner).lib) || status=1;)) \
+	exit $$status
+
+vt-share:
+	openroad -no_splash -exit -python flow/scripts/vt_share.py $(TILE_FINAL_ODB) $(TOP_FINAL_ODB)
+
+flat-timing: $(MENDED_LIBS)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(CHECK_MODES), \
+	  $(call flat_run,$(corner),$(mode)) || status=1;)) \
+	exit $$status
+
+acc-ports: $(MENDED_LIBS)
+	SIGNOFF_MODE=func PORT_SDC=flow/constraints/abw_tile.sdc \
+	PORT_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	PORT_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
+	PORT_REPORT=$(CHECKS)/acc_port_slack.txt \
+	LIBERTY="$(strip $(call cell_libs,slow))" \
+	sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/acc_port_slack.tcl
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Whole runs of both levels, then the project's own checks. Every step runs,
+# and any failure fails the whole.
+.PHONY: signoff-tile signoff-top signoff
+
+signoff-tile: gds-tile
+	$(SIGNOFF) signoff/abw_tile.toml --out $(TILE_SIGNOFF)
+
+signoff-top: gds-top abstract-tile
+	$(SIGNOFF) signoff/serchio_abw.toml --out $(TOP_SIGNOFF)
+
+SIGNOFF_STEPS = signoff-tile signoff-top bumps reset-sim scan-sim check-floorplan vt-share \
+                clock-report flat-timing acc-ports
+
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
 
 # =============================================================================
 # Continuous integration
@@ -177,4 +326,4 @@ ci:
 	exit $$status
 
 clean:
-	rm -rf $(TILE) $(TOP) $(BUILD)/signoff_*
+	rm -rf $(TILE) $(TOP) $(BUILD)/signoff $(BUILD)/signoff_*

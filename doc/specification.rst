@@ -776,7 +776,14 @@ Top chain     Clock    Passes through
 The chains of a tile enter on its north edge (``scan_in[1:0]``) and leave on its
 south edge (``scan_out[1:0]``). No chain ends on the first stage of a
 synchronizer, so that a metastable first stage cannot drive a port. The RTL
-ties ``scan_out`` low, and the chains are stitched after floorplanning.
+ties ``scan_out`` low, and the chains are stitched after global placement,
+by location within each level.
+
+At the top, chain 2c + k first passes the core flop nearest its input pin,
+so that in ``func`` the pin's path ends at that flop rather than at the scan
+input of a tile up to 350 um away. The top's own flops then follow in groups
+that share a clock net, which keeps most scan hops inside one branch of the
+clock tree. The tile's chains follow location only.
 
 8.2 Clock gating
 ----------------
@@ -786,6 +793,11 @@ Clock gates are library integrated clock gates (``ICGx2_ASAP7_75t_L``) behind
 ``shift``. A gate is used for register groups of 16 bits or more with a common
 enable. The stage registers of the lanes are gated by their valid bits, and the
 data registers of the passing bus by their valid.
+
+A gate's clock input leads its registers by the depth of its gated branch,
+130 to 270 ps at the top, which its enable path loses. Registers whose enable
+comes from an input port within the cycle (the operand input register and the
+pair-information queue) therefore use enables instead of gates.
 
 8.3 Threshold-voltage mix
 -------------------------
@@ -973,6 +985,22 @@ both ends, and a late tile clock pin would otherwise need hold buffers on the
 tile inputs at FF. The remaining hold buffers are budgeted in the bands and
 channels. The ring clock enters on the west edge and has a small tree in the
 west band.
+
+The tree is built in three parts. The tree builder clocks the top's registers
+and clock gates, with the tiles and the SRAM disconnected. A tree of its own
+reaches the 16 tile clock pins: a driver next to the clock port, a trunk
+buffer, a root in the spine, one buffer for each half and each quadrant and
+one above each tile's pin, so that no stage drives much more than 200 um of
+wire. A balancing pass then walks the tree from the clock port. A branch whose
+leaves are all early by more than 12 ps gets one buffer ahead of all its
+loads, and a leaf net's own clock pins get one buffer, until every register
+leaf and every tile pin plus the tile's insertion delay meets the latest leaf.
+The tile's insertion delay is the midpoint of the minimum and maximum
+clock-tree arcs of its SS view. The SRAM's clock pin joins the nearest
+register leaf last, as review finding B4 requires.
+
+The latency that results, about 660 ps at SS, is set by the tile branch, and
+the 5% derates on it cause most of the top's hold repair.
 
 10 Verification
 ===============

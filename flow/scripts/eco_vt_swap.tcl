@@ -1,0 +1,61 @@
+# =============================================================================
+# eco_vt_swap.tcl : last setup repair by threshold-voltage swaps
+# =============================================================================
+
+# Runs on the filled database after a first final report. A swap between Vt
+# flavors keeps the cell's footprint and pins, so the routing stands and only
+# the final report and the GDS are written again. The resizer's own Vt move
+# crashes on a routed database without global-route data, so the swaps are
+# made here, cell by cell on the worst path.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(ABW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Parasitics from the final report before the swaps. Extraction in this
+# session would drop the router's patches from the database written below.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set margin 3.0
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+
+report_worst_slack -max -digits 1
+for {set round 0} {$round < 20} {incr round} {
+  set path  [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set slack [get_property $path slack]
+  if {$slack >= $margin} {
+    break
+  }
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster]} {
+      continue
+    }
+    set master [$db findMaster $faster]
+    if {$master eq "NULL"} {
+      continue
+    }
+    puts [format "eco_vt_swap: %-50s %s -> %s" [$inst getName] $name $faster]
+    $inst swapMaster $master
+    incr swapped
+  }
+  if {$swapped == 0} {
+    error "eco_vt_swap: worst path at $slack ps has no cell left to swap"
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
