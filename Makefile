@@ -24,7 +24,8 @@ ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/abw_tile/config.mk \
             WORK_HOME=$(TILE) DESIGN_JSON=$(abspath $(TILE_DESIGN))
 TOP_FLOW  = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/serchio_abw/config.mk \
-            WORK_HOME=$(TOP) DESIGN_JSON=$(abspath $(TOP_DESIGN)) TILE_VIEW_DIR=$(TILE)/views
+            WORK_HOME=$(TOP) DESIGN_JSON=$(abspath $(TOP_DESIGN)) TILE_VIEW_DIR=$(TILE)/views \
+            ADDITIONAL_GDS=$(TILE)/results/asap7/abw_tile/base/6_final.gds
 
 TILE_RESULTS := $(TILE)/results/asap7/abw_tile/base
 TOP_RESULTS  := $(TOP)/results/asap7/serchio_abw/base
@@ -142,8 +143,12 @@ route-top: place-top
 
 gds-top: route-top
 	$(call staged,$(TOP)/stamps/gds, \
-	  $(TOP)/stamps/route flow/scripts/top_final_report.tcl, \
-	  $(TOP_FLOW) do-finish do-gds)
+	  $(TOP)/stamps/route flow/scripts/top_final_report.tcl flow/scripts/eco_vt_swap.tcl \
+	  $(TILE_RESULTS)/6_final.gds, \
+	  $(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_vt_swap.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_vt_swap && \
+	  $(TOP_FLOW) do-6_report do-gds)
 
 # The bump feed points follow the top's power grid, which is fixed at the
 # floorplan.

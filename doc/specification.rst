@@ -898,7 +898,22 @@ from the synthesized netlist and the tile's abstract, and with the tile of
 run tile-route-3 (88.56 by 73.44 um, scan flops in) it gives a die of 384.5 by
 380.7 um: a 15.1 um west band, 2.16 um channels between tile columns,
 11.34 um channels between tile rows, a 22.1 um spine, a 20.5 um north band and
-a 17.3 um south band. The outline is frozen at RTL freeze.
+a 17.3 um south band.
+
+The outline is frozen with the RTL, at the sizes in the following table. The
+tile is sized at the required 58% utilization of its core, scan flops
+included, and ends at 65.5% after clock tree, repair and routing.
+
+==========================  =====================  ==================
+Outline                     Width x height (um)    Area (um\ :sup:`2`)
+==========================  =====================  ==================
+``serchio_abw`` die         384.48 x 380.70        146,372
+``serchio_abw`` core        380.16 x 376.38        143,085
+``abw_tile`` die            88.56 x 73.44          6,503.8
+``abw_tile`` core           87.70 x 71.28          6,251.0
+==========================  =====================  ==================
+
+The die's aspect ratio is 1.01.
 
 The bands are sized from routing and pins rather than from cell area:
 
