@@ -4,6 +4,7 @@
 
 module abw_acc_file (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic [19:0]  read_index,
   output logic [159:0] read_data,
@@ -56,9 +57,11 @@ module abw_acc_file (
 
     assign entry[e] = value_q;
 
-    // one writer per entry
+    // one writer per entry, once reset has acted
     always_ff @(posedge clk) begin
-      assert (|(hit & (hit - 1'b1)) !== 1'b1);
+      if (rst_n) begin
+        assert (|(hit & (hit - 1'b1)) !== 1'b1);
+      end
     end
   end
 

@@ -154,6 +154,7 @@ module abw_tile (
 
   abw_acc_file u_acc_file (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_index   (read_index),
     .read_data    (read_data),

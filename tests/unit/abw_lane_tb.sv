@@ -61,6 +61,7 @@ module abw_lane_tb;
 
   abw_acc_file u_file (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (1'b0),
     .read_index   (read_index),
     .read_data    (read_data),
