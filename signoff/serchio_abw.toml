@@ -21,9 +21,9 @@ gds   = "$work/results/asap7/serchio_abw/base/6_final.gds"
 # Every clock gate's test enable is compared with scan_en held at 0.
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "tile_row*.u_tile/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement, each chain enters its first tile through a top flop, and the RTL ties scan_out low"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
 
 # =============================================================================
 # Structure and crossings
