@@ -320,7 +320,8 @@ signoff:
 
 # Every step runs, so one failure does not hide the next, and any failure
 # fails the whole.
-CI_STEPS = "bench BENCH_CHECKS=lock,design,bench,coverage,mutants" model place-tile early check-floorplan
+CI_STEPS = "bench BENCH_CHECKS=lock,design,bench,coverage,mutants" model reset-sim place-tile early \
+           check-floorplan
 
 ci:
 	@status=0; \
