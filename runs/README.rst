@@ -25,16 +25,22 @@ tile-route-3       clock tree    0.0     0.0      9.8     \-        \-     28,32
 tile-route-3       global route  -2.1    -4.4     \-      0         \-     \-      \-
 tile-route-3       detail route  \-      \-       \-      \-        40     \-      \-
 top-place-3        detail place  -6.1    -6.1     \-      \-        \-     18,848  3,198
+tile-route-4       detail route  -0.9    -0.9     6.3     0         0      28,502  4,068
+tile-route-4       ECO, sign-off 9.6     0.0      6.3     0         0      28,502  4,068
+top-cts-1          clock tree    1.0     0.0      10.0    \-        \-     \-      \-
+top-route-1        sign-off      -33.9   \-       -12.1   0         \-     \-      \-
+top-route-2        sign-off      9.0     0.0      -8.9    0         1,175  29,146  4,336
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
 and their DRC column is the router's own count when the run was stopped.
 Cells of the tile runs after the clock tree include its buffers and hold
 repair. Top runs count the top's own cells; the 16 tiles and the SRAM are
-macros. tile-route-3 had reached 40 router violations after its fifth
-optimization pass of detailed routing (13,552 after the first) and was in its
-guide-tile passes when this table was written; its GDS and sign-off are not
-run.
+macros. tile-route-3 was stopped at 40 router violations; tile-route-4
+finished it. From tile-route-4 on, WNS and hold are sign-off's (hold at SS
+for the tile, at FF for the top), and the top's DRC column counts the kit
+deck's markers. top-route-1 used provisional tile views and was not run
+through drc.
 
 2 Records
 =========
@@ -47,3 +53,7 @@ The records below give the cause and the fix of each decision.
 - `tile-route-2 <tile-route-2.rst>`_
 - `top-place-2 <top-place-2.rst>`_
 - `top-place-3 <top-place-3.rst>`_
+- `tile-route-4 <tile-route-4.rst>`_
+- `top-cts-1 <top-cts-1.rst>`_
+- `top-route-1 <top-route-1.rst>`_
+- `top-route-2 <top-route-2.rst>`_
