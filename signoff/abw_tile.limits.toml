@@ -27,3 +27,8 @@ ir_drop_pct = 0.4
 [routing]
 top_layer        = "M5"
 top_supply_layer = "M5"
+
+# the outline frozen with the RTL: 88.56 x 73.44 um, sized at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 6503.85

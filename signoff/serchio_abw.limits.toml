@@ -109,3 +109,8 @@ min    = 2
 [[goal]]
 figure = "bench_max_gr_latency_cycles"
 max    = 2
+
+# the outline frozen with the RTL: 384.48 x 380.70 um
+[[goal]]
+figure = "die_area_um2"
+max    = 146372
