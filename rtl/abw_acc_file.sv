@@ -57,12 +57,20 @@ module abw_acc_file (
 
     assign entry[e] = value_q;
 
-    // one writer per entry, once reset has acted
+`ifndef SYNTHESIS
+    // One writer per entry. The tile may start in any state and see its reset
+    // some cycles later through the top's reset pipeline, so the check waits
+    // until the tile has been in reset once.
+    bit reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end else if (reset_seen) begin
         assert (|(hit & (hit - 1'b1)) !== 1'b1);
       end
     end
+`endif
   end
 
   // ===========================================================================

@@ -195,12 +195,18 @@ module abw_mask_slots (
     .gated_clk (current_clk)
   );
 
+  // Slot 15 is always a dP slot, since at most eight S slots are in use, so
+  // its kind bit is a constant and not a register.
+  logic [78:0] current_slots_q;
+
   always_ff @(posedge current_clk) begin
-    current_slots <= slots;
+    current_slots_q <= {slots[79], slots[77:0]};
     current_mask  <= mask_q;
     current_lse   <= {next_row1[31:0], next_row0[31:0]};
     current_d     <= {next_row1[63:32], next_row0[63:32]};
   end
+
+  assign current_slots = {current_slots_q[78], 1'b1, current_slots_q[77:0]};
 
   // ===========================================================================
   // Post copy, loaded when the post reads start

@@ -154,7 +154,8 @@ module abw_post_exp2 #(
   assign table_index = b_part[15:12];
   assign residue     = b_part[11:0];
 
-  // round(2^(i/16) * 32768)
+  // round(2^(i/16) * 32768). Every entry has bit 15 set, so the stages below
+  // keep bits 14 to 0 and put the constant back where the value is used.
   always_comb begin
     case (table_index)
       4'd0:    table_value = 16'd32768;
@@ -186,7 +187,7 @@ module abw_post_exp2 #(
   logic [TAG_WIDTH-1:0] c_tag;
   logic [1:0]           c_class;
   logic [7:0]           c_exponent;
-  logic [15:0]          c_table;
+  logic [14:0]          c_table;
   logic [11:0]          c_linear;
   logic [7:0]           c_square;
 
@@ -209,7 +210,7 @@ module abw_post_exp2 #(
     c_tag      <= b_tag;
     c_class    <= b_class;
     c_exponent <= biased_exponent;
-    c_table    <= table_value;
+    c_table    <= table_value[14:0];
     c_linear   <= linear_term;
     c_square   <= square_high;
   end
@@ -233,7 +234,7 @@ module abw_post_exp2 #(
   logic [TAG_WIDTH-1:0] d_tag;
   logic [1:0]           d_class;
   logic [7:0]           d_exponent;
-  logic [15:0]          d_table;
+  logic [14:0]          d_table;
   logic [11:0]          d_polynomial;
 
   always_ff @(posedge clk) begin
@@ -266,8 +267,8 @@ module abw_post_exp2 #(
   logic [21:0] product_low;
   logic [21:0] product_high;
 
-  assign product_low  = 22'(d_table) * 22'(d_polynomial[5:0]);
-  assign product_high = 22'(d_table) * 22'(d_polynomial[11:6]);
+  assign product_low  = 22'({1'b1, d_table}) * 22'(d_polynomial[5:0]);
+  assign product_high = 22'({1'b1, d_table}) * 22'(d_polynomial[11:6]);
 
   // stage E registers
   logic                 e_valid;
@@ -275,7 +276,7 @@ module abw_post_exp2 #(
   logic [TAG_WIDTH-1:0] e_tag;
   logic [1:0]           e_class;
   logic [7:0]           e_exponent;
-  logic [15:0]          e_table;
+  logic [14:0]          e_table;
   logic [21:0]          e_low;
   logic [21:0]          e_high;
 
@@ -310,7 +311,7 @@ module abw_post_exp2 #(
   // bit 31 of m is always set and not kept
   logic [30:0] mantissa;
 
-  assign mantissa = 31'({e_table, 16'd0} + {4'd0, e_high, 6'd0} + {10'd0, e_low});
+  assign mantissa = 31'({1'b1, e_table, 16'd0} + {4'd0, e_high, 6'd0} + {10'd0, e_low});
 
   // stage F registers
   logic                 f_valid;

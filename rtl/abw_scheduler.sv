@@ -445,13 +445,15 @@ module abw_scheduler (
   assign queue_entry = {k_seq_q, q_seq_q, k_block_q, q_block_q};
   assign pop         = pair_valid & pair_ready;
 
-  // Entries take enables rather than clock gates, because the write follows
-  // fd_ready from the port within the cycle.
+  // The entry at the write pointer is written in every cycle that a
+  // descriptor waits at the port, so its enable comes from registers and not
+  // from fd_ready. The entry is free then, since a descriptor is loaded only
+  // with room in the queue and the queue does not grow until it is taken.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
     logic [ENTRY_WIDTH-1:0] entry_q;
 
     always_ff @(posedge clk) begin
-      if (transfer && write_pointer_q == 2'(e)) begin
+      if (fd_valid_q && write_pointer_q == 2'(e)) begin
         entry_q <= queue_entry;
       end
     end
