@@ -91,7 +91,8 @@ ROUTE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 
 route-tile: place-tile
 	$(call staged,$(TILE)/stamps/route, \
-	  $(TILE)/stamps/place flow/scripts/post_cts.tcl, \
+	  $(TILE)/stamps/place flow/scripts/tile_pre_cts.tcl flow/scripts/post_cts.tcl \
+	  flow/scripts/tile_clock_balance.tcl, \
 	  $(TILE_FLOW) clean_cts clean_route && \
 	  $(TILE_FLOW) $(ROUTE_STEPS))
 

@@ -64,6 +64,10 @@ export TILE_UTILIZATION = 58
 # about 32 um to four tile widths (run top-gp-1 in runs/). A tile
 # 1.23 times as wide as high evens the two, so the die stays near square.
 export TILE_ASPECT      = 1.23
+
+# The outline frozen with the RTL (specification, section 9.3) replaces the
+# sizing above.
+export TILE_FROZEN_OUTLINE = 88.560 73.440
 export FLOORPLAN_DIR    = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/outline.mk
 export IO_CONSTRAINTS   = $(FLOORPLAN_DIR)/pins.tcl
@@ -92,7 +96,16 @@ export PLACE_DENSITY = 0.68
 # Clock tree
 # =============================================================================
 
+# The builder's latency balancer padded the gated branches with whole
+# buffer stages of its own estimate, which left the clock gates' outputs
+# 74 ps apart. It is turned off here, and tile_clock_balance.tcl evens the
+# leaves after the build (post_cts.tcl). The buffer distance drops the
+# branch-point stage that wide gated trees got.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -distance_between_buffers 100
+
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/tile_pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 

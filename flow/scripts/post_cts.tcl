@@ -1,6 +1,8 @@
 # =============================================================================
-# post_cts.tcl : port budgets against the built tree, then repair
+# post_cts.tcl : leaf balancing, port budgets, then repair
 # =============================================================================
+
+source [file join [file dirname [info script]] tile_clock_balance.tcl]
 
 # The SDC_FILE variable is gone by this step, so the flow passes its own copy
 # of the path. Read again with the tree built, the SDC counts the port budgets

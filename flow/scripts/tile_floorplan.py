@@ -112,6 +112,16 @@ def main():
     core_target = cell_area / utilization
     core_width = snap_up(math.sqrt(core_target * aspect), WIDTH_STEP)
     core_height = snap_up(core_target / core_width, HEIGHT_STEP)
+
+    # Once the outline is frozen, it holds and the utilization follows.
+    frozen = os.environ.get("TILE_FROZEN_OUTLINE", "").split()
+    if frozen:
+        core_width = float(frozen[0]) - 2 * MARGIN_X
+        core_height = float(frozen[1]) - 2 * MARGIN_Y
+        for size, step in ((core_width, WIDTH_STEP), (core_height, HEIGHT_STEP)):
+            if abs(size / step - round(size / step)) > 1e-6:
+                sys.exit(f"tile_floorplan: frozen core size {size:.3f} um is off the {step} um grid")
+
     die_width = core_width + 2 * MARGIN_X
     die_height = core_height + 2 * MARGIN_Y
 
