@@ -123,6 +123,23 @@ set_input_delay  {*}$ring_clock -min 0            [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[8]}]
 
+# Chains 0 to 7 enter the tiles of row 0 straight from their input pins, and
+# a tile's scan flops take scan_in only while scan_en is high. In function
+# mode scan_en is held low, but the tiles' timing views can't see that, so
+# the paths from these pins into the tiles are false there. make flat-timing
+# shows on the final netlists that no such path is timed under scan_en = 0.
+# The flow leaves scan_en free; there the pins count at the 10 ns shift clock
+# like scan_en, and their hold check stays at the launching edge.
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
+                             scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+if {$mode eq "func"} {
+  set_false_path -from $chain_inputs
+}
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 10 -from $chain_inputs
+  set_multicycle_path -hold 9 -from $chain_inputs
+}
+
 # =============================================================================
 # Clock crossings
 # =============================================================================

@@ -150,6 +150,40 @@ sta::redirect_file_append_begin $::env(FLAT_REPORT)
 sta::report_path_ends $worst_paths
 sta::redirect_file_end
 
-if {$worst < 0} {
+# =============================================================================
+# Chain inputs in function mode
+# =============================================================================
+
+# The SDC makes the chain inputs into the tiles false in func, since the
+# tiles' timing views can't see scan_en. Here the tiles are netlists under
+# the same case analysis: with that exception removed, no path from these
+# inputs may be timed.
+set blocked_failures 0
+if {$mode eq "func"} {
+  set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
+                               scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  if {[llength $chain_inputs] != 8} {
+    error "flat_timing: [llength $chain_inputs] of 8 chain inputs found"
+  }
+  reset_path -from $chain_inputs
+  set timed [find_timing_paths -from $chain_inputs -path_delay min_max -group_path_count 10]
+  set lines [list "" [format "chain inputs under scan_en = 0: %d timed path(s)" [llength $timed]]]
+  foreach path $timed {
+    lappend lines [format "%10.1f  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  if {[llength $timed]} {
+    set blocked_failures 1
+    lappend lines "FAIL: a chain input reaches a register in function mode"
+  } else {
+    lappend lines "PASS"
+  }
+  set report [open $::env(FLAT_REPORT) a]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+}
+
+if {$worst < 0 || $blocked_failures} {
   exit 1
 }

@@ -248,14 +248,14 @@ set chains {}
 
 if {[$block getName] eq "abw_tile"} {
   # Two chains from the north pins to the south pins, each taking one half
-  # of the flops by x.
+  # of the flops by x, in groups of one clock gate each.
   set halves [scan_split [lsort -integer -index 1 [dict get $domains clk]] 2]
   set pins [lsort -integer -index 1 [lmap chain {0 1} {
     list $chain {*}[scan_port_xy $block "scan_in\[$chain\]"]
   }]]
   foreach pin $pins half $halves {
     set chain [lindex $pin 0]
-    set order [scan_insert_first_stages [scan_serpentine $half [lindex $pin 1] 1] $first_stages]
+    set order [scan_insert_first_stages [scan_by_clock $block $half [lindex $pin 1] 1] $first_stages]
     lappend chains [list $chain clk "scan_in\[$chain\]" $order "scan_out\[$chain\]"]
   }
 } else {
@@ -265,19 +265,7 @@ if {[$block getName] eq "abw_tile"} {
   # latency and wire left scan_out without its output budget (top-place-2).
   # The segment is reversed from a serpentine that starts at the west pins,
   # so that it ends on its westmost stripe.
-  # Each chain first takes the core flop nearest its input pin, so that in
-  # function mode the pin reaches a flop and not the far tile's scan input,
-  # which missed the input budget from the west edge (top-cts-1).
   set pool [dict get $domains clk]
-  set entry_flops [dict create]
-  for {set chain 0} {$chain < 8} {incr chain} {
-    lassign [scan_port_xy $block "scan_in\[$chain\]"] port_x port_y
-    set nearest [lindex [lsort -integer -index 1 [lmap flop $pool {
-      list $flop [expr {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y)}]
-    }]] 0 0]
-    dict set entry_flops $chain $nearest
-    set pool [lsearch -all -inline -not -exact $pool $nearest]
-  }
   set eighths [scan_split [lsort -integer -index 1 $pool] 8]
   for {set column 0} {$column < 4} {incr column} {
     set tile [$block findInst "tile_row\\\[3\\\].tile_col\\\[$column\\\].u_tile"]
@@ -307,11 +295,6 @@ if {[$block getName] eq "abw_tile"} {
 }
 
 set planned 0
-if {[info exists entry_flops]} {
-  incr planned [dict size $entry_flops]
-} else {
-  set entry_flops [dict create]
-}
 foreach chain $chains {
   incr planned [llength [lindex $chain 3]]
   if {[scan_is_sync_first [lindex $chain 3 end 0]]} {
@@ -349,28 +332,6 @@ foreach chain [lsort -integer -index 0 $chains] {
     set net [[$block findBTerm "scan_in\[$number\]"] getNet]
     set entries [list [list "scan_in\[$number\]" 0]]
     set parity  0
-    if {[dict exists $entry_flops $number]} {
-      set entry [$block findInst [lindex [dict get $entry_flops $number] 0]]
-      set first_tile_pin ""
-      foreach pin [$net getITerms] {
-        if {[[[$pin getInst] getMaster] isBlock] && [$pin isInputSignal]} {
-          set first_tile_pin $pin
-        }
-      }
-      if {$first_tile_pin eq ""} {
-        utl::error FLW 7209 "scan_stitch: chain $number reaches no tile"
-      }
-      $first_tile_pin disconnect
-      [$entry findITerm SI] connect $net
-      set net [[$entry findITerm QN] getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_${number}_entry"]
-        [$entry findITerm QN] connect $net
-      }
-      $first_tile_pin connect $net
-      set parity 1
-      lappend entries [list [$entry getName] $parity]
-    }
     while {1} {
       set tile_pin ""
       foreach pin [$net getITerms] {
