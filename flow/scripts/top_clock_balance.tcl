@@ -10,7 +10,7 @@
 set ::block [ord::get_db_block]
 set ::dbu   [$::block getDbUnitsPerMicron]
 
-set ::tree_buffer    BUFx24_ASAP7_75t_L
+set ::tree_buffer    BUFx24_ASAP7_75t_SL
 set ::balance_buffer BUFx24_ASAP7_75t_L
 set ::balance_tolerance 12.0
 set ::balance_rounds    16
@@ -58,33 +58,6 @@ proc pin_centre {term} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-set clock_net [$::block findNet clk]
-set die       [$::block getDieArea]
-set die_x     [expr {([$die xMin] + [$die xMax]) / 2.0 / $::dbu}]
-set die_y     [expr {([$die yMin] + [$die yMax]) / 2.0 / $::dbu}]
-
-# Trunk from the clock port down to the spine, by way of the channel above
-# the second tile row
-set port_centre [pin_centre [lindex [[$::block findBTerm clk] getBPins] 0]]
-lassign $port_centre port_x port_y
-set trunk_y [tcl::mathfunc::min {*}[lmap term $::tile_clock_pins {
-  set y [lindex [pin_centre $term] 1]
-  expr {$y > $die_y ? $y : 1e9}
-}]]
-set drive_net [add_buffer tile_clock_drive $port_x [expr {$port_y - 4.0}] $clock_net]
-set trunk_net [add_buffer tile_clock_trunk $die_x [expr {$trunk_y + 3.0}] $drive_net]
-set root_net  [add_buffer tile_clock_root  $die_x $die_y $trunk_net]
-
-# West and east halves in the spine, then one buffer a quadrant in the
-# channel above its lower tiles, then one above each tile's clock pin.
-# No stage drives much more than 200 um of wire.
-set quadrant_pins [dict create]
-foreach term $::tile_clock_pins {
-  lassign [pin_centre $term] x y
-  set quadrant "[expr {$x < $die_x ? "w" : "e"}][expr {$y < $die_y ? "s" : "n"}]"
-  dict lappend quadrant_pins $quadrant $term
-}
-
 proc mean_x {terms} {
   set sum 0.0
   foreach term $terms {
@@ -93,14 +66,47 @@ proc mean_x {terms} {
   return [expr {$sum / [llength $terms]}]
 }
 
+# The tile tree hangs on the register tree's trunk, the first net below the
+# clock port that branches. Every stage above it is then shared by tiles and
+# registers, and paths between them get common-path credit for it.
+set trunk_net [$::block findNet clk]
+while {[llength [$trunk_net getITerms]] == 1} {
+  set load [lindex [$trunk_net getITerms] 0]
+  set next NULL
+  foreach term [[$load getInst] getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      set next [$term getNet]
+    }
+  }
+  if {$next eq "NULL"} {
+    break
+  }
+  set trunk_net $next
+}
+set trunk_driver [[$trunk_net getFirstOutput] getInst]
+lassign [$trunk_driver getLocation] trunk_x trunk_y
+set trunk_y [expr {$trunk_y / double($::dbu)}]
+puts "top_clock_balance: tile tree on [$trunk_net getName], driven by [$trunk_driver getName]"
+
+set die   [$::block getDieArea]
+set die_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $::dbu}]
+set die_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $::dbu}]
+
+set quadrant_pins [dict create]
+foreach term $::tile_clock_pins {
+  lassign [pin_centre $term] x y
+  set quadrant "[expr {$x < $die_x ? "w" : "e"}][expr {$y < $die_y ? "s" : "n"}]"
+  dict lappend quadrant_pins $quadrant $term
+}
+
+# One buffer a half beside the trunk driver, one a quadrant in the channel
+# above its lower tiles, and one above each tile pin. Without the last, the
+# wire over the upper tile gave the far pins 260 ps of slew.
 foreach side {w e} {
   set side_pins [concat [dict get $quadrant_pins ${side}n] [dict get $quadrant_pins ${side}s]]
-  set side_net  [add_buffer tile_clock_$side [mean_x $side_pins] $die_y $root_net]
+  set side_net  [add_buffer tile_clock_$side [mean_x $side_pins] $trunk_y $trunk_net]
   foreach half {n s} {
-    set terms {}
-    foreach term [dict get $quadrant_pins $side$half] {
-      lappend terms $term
-    }
+    set terms [dict get $quadrant_pins $side$half]
     set y_low [tcl::mathfunc::min {*}[lmap term $terms {lindex [pin_centre $term] 1}]]
     set quadrant_net [add_buffer tile_clock_$side$half [mean_x $terms] \
                         [expr {$y_low + 3.0}] $side_net]
@@ -115,7 +121,7 @@ foreach side {w e} {
 detailed_placement
 estimate_parasitics -placement
 
-foreach name {tile_clock_drive tile_clock_trunk tile_clock_root tile_clock_w tile_clock_wn} {
+foreach name [list [$trunk_driver getName] tile_clock_w tile_clock_wn] {
   puts [format "top_clock_balance: %-20s output at %.1f ps" $name \
     [get_property [get_pins $name/Y] arrival_max_rise]]
 }

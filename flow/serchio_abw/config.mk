@@ -101,14 +101,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
 # =============================================================================
+# Resizer
+# =============================================================================
+
+# Routed band nets reached 411 ps against the 320 ps limit at SS (run
+# top-route-2), so repair keeps a 30% slew margin. After the tree, nets longer
+# than a tile's width also get repeaters, which land in the bands and the
+# channels between tile rows.
+export SLEW_MARGIN         = 30
+export CAP_MARGIN          = 10
+export TOP_MAX_WIRE_LENGTH = 150
+
+# =============================================================================
 # Clock tree
 # =============================================================================
 
 # The stock tree over the tiles' obstructions put the gated branches up to
-# 225 ps apart. Without obstruction avoidance, and with levels kept even
-# across clock gates, the branches are closer, and top_clock_balance.tcl
-# evens the rest (run top-cts-1).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -balance_levels
+# 225 ps apart. Without obstruction avoidance the branches are closer, and
+# top_clock_balance.tcl evens the rest (run top-cts-1). SLVT buffers shorten
+# the whole tree, and with it the derated part of every clock path.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+                  -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx24_ASAP7_75t_SL
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_pre_cts.tcl
