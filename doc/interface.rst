@@ -304,38 +304,81 @@ find out.
 ====================
 
 The following table gives the outcome wherever two requests can meet on one
-address or resource.
+address or resource, and the testbench run (``test=`` name) that exercises it.
 
-=================================================  ==================================================================
-Requests                                           Outcome
-=================================================  ==================================================================
-ring access to OFFSET and the scheduler's walk     Cannot meet on the SRAM. The scheduler reads the table only while
-                                                   BUSY, and a ring access to OFFSET is refused while BUSY
-                                                   (section 5.3).
-ring write to CONTROL or SEQ_COUNT while BUSY      Dropped, DROPPED set. A START while BUSY does not restart the
-                                                   batch.
-two ring accesses to the core-side registers       Performed one at a time, in the order in which the node took them.
-                                                   A frame taken while an access is in progress is discarded
-                                                   (OVERRUN).
-ring frame and a response being sent by the node   The frame is discarded whole, and COLLISION is set. The response
-                                                   leaves intact.
-ring access and a core reset                       Performed once or not at all, LOST set if not (section 5.4).
-ring access and a ring reset                       Performed at most once, not reported.
-STATUS clear and a status event in one cycle       The event wins, and the bit stays set.
-two lane write ports on one accumulator entry      Cannot happen. Each accumulator has at most one slot, and in any
-                                                   cycle the four write ports carry slots 4p to 4p + 3 of one round.
-                                                   Consecutive pairs do not overlap (specification, section 5.5).
-lane write and a read of one entry in one cycle    Does not occur in the schedule. The file would return the old
-                                                   contents.
-post read and a lane write of one entry            Cannot happen. The post reads (R + 7 to R + 22) fall between the
-                                                   pair's last write (R + 6) and the next pair's first (R + 23).
-next pair's header and the current pair's state    Separate copies (specification, section 5.6). Header words load
-                                                   only the next copy.
-next pair's results and undrained results          The last round waits until the previous pair has fully drained,
-                                                   so no result is overwritten.
-header words of one pair on the header bus         Order free.
-``rst_n`` and the passing bus                      No effect on the bus.
-=================================================  ==================================================================
+=====================================  =====================================================  ====================
+Requests                               Outcome                                                Run
+=====================================  =====================================================  ====================
+ring access to OFFSET and the          Cannot meet on the SRAM. Its port follows the
+scheduler's walk                       scheduler while BUSY, and the register block uses
+                                       it only when BUSY is 0 in the cycle that performs      ``guarded``
+                                       the access. BUSY rises only with a START, which is
+                                       itself an access of the register block, so it
+                                       cannot rise between a table read and its data.
+ring write to SEQ_COUNT or CONTROL     Dropped, DROPPED set. A START while BUSY does not      ``guarded``
+while BUSY                             restart the batch.
+ring read of SEQ_COUNT while BUSY      Returns the value that the scheduler uses.             ``guarded``
+ring write to SEQ_COUNT, then START    Performed in the order taken, so the batch uses         every batch run
+                                       the value written, which cannot change during a
+                                       batch.
+STATUS read and the end of a batch     BUSY as it stands in the cycle in which the core       every batch run
+                                       performs the read. The ring-side bits are merged
+                                       when the read data reaches the node.
+two ring accesses to the core-side     Performed one at a time, in the order in which the     ``ring_errors``
+registers                              node took them. A frame taken while an access is in
+                                       progress is discarded (OVERRUN).
+ring frame and a response being sent   The frame is discarded whole, and COLLISION is set.    ``ring_errors``
+by the node                            The response leaves intact.
+response and a frame being forwarded   The response waits until the forwarded frame ends.     ``ring_errors``
+                                       This needs a frame behind a read, which the master's
+                                       rules exclude.
+ring access and a core reset           Performed once or not at all, LOST set if not          ``resets``
+                                       (section 5.4). An access taken after the reset ends
+                                       is performed.
+ring access and a ring reset           Performed at most once, not reported. A read is        ``resets``,
+                                       answered with its data before the reset or not at      ``ring_errors``
+                                       all. The completion toggle is cleared, not flipped.
+STATUS clear and a status event in     Cannot occur. A ring-side bit is set by a header or
+one cycle                              by an interrupted crossing, never in the cycle in
+                                       which a taken STATUS write ends, and DROPPED is set    none
+                                       and cleared by different accesses. The logic would
+                                       keep the bit set.
+two lane write ports on one            Cannot happen. Each accumulator has at most one        every batch run
+accumulator entry                      slot, and in any cycle the four write ports carry
+                                       slots 4p to 4p + 3 of one round. The file asserts
+                                       one writer per entry after its first reset.
+lane write and a read of one entry     Does not occur in the schedule. The write lands at     every batch run
+in one cycle                           the end of L4, and the slot's next L1 read follows
+                                       one cycle later. The file would return the old
+                                       contents.
+post read and a lane write of one      Cannot happen. The post reads (R + 7 to R + 22) fall   ``workload``
+entry                                  between the pair's last write (R + 6) and the next
+                                       pair's first (R + 23).
+next pair's header and the current     Separate copies (specification, section 5.6).          ``workload``
+pair's state                           Header words load only the next copy.
+next pair's results and undrained      The last round waits until the previous pair has       ``drain_stall``
+results                                fully drained, so no result is overwritten.
+operand beat and the input register    A beat is taken in the same cycle as the held beat     ``workload``,
+moving on                              moves on, one beat a cycle. ``op_ready`` is            ``short_seqs``
+                                       computed from the next state, so a taken beat
+                                       always finds its destination free.
+round launch and the staging slot it   The slot is refilled one cycle after the launch at     ``workload``
+frees                                  the earliest.
+drain beat transfer and the next beat  The output register loads the next beat in the         ``workload``,
+                                       cycle in which the held one transfers. While           ``drain_stall``
+                                       ``dr_ready`` is 0 the held beat stays and the column
+                                       FIFOs fill.
+descriptor transfer and a pop of the   Both in one cycle leave the count unchanged. The       ``short_seqs``,
+pair-information queue                 push writes the entry after the newest, which is       ``long_batch``
+                                       free, and the pop reads the oldest.
+``rst_n`` and ``fd_valid``             ``fd_valid`` falls at the pin register of the reset,   ``resets``,
+                                       and a descriptor waiting then is discarded.            ``reset_mid_pair``
+header words of one pair on the        Sent in a fixed order (8 to 19, then 0 to 7). The      every batch run
+header bus                             tile takes them in any order.
+either reset and the passing bus       No effect. The bus has no reset and moves every        every run
+                                       cycle, and the testbench checks every beat's
+                                       latency through all resets.
+=====================================  =====================================================  ====================
 
 7 Tile abw_tile
 ===============

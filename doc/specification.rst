@@ -398,12 +398,47 @@ A = (kind ? dO : q)[rr] and B = (kind ? v : k)[m].
 The file holds 16 entries of 32 bits with read ports 0 to 3 (lanes), read
 port 4 (post unit) and write ports 0 to 3 (lanes). Each port reaches all 16
 entries, reads are combinational from the entries, and a write lands at the
-rising edge that ends its cycle. The file is built from library flops and
-multiplexers, with all ports single-cycle and no timing exception, and
-sign-off timing reports the worst slack of each port. A library register file
-is not used because ASAP7 has none with nine ports, and the port count is
-what decides whether such a mapping is possible (An Evaluative Study of RT
-Component Libraries, section 5.3.2).
+rising edge that ends its cycle. A library register file is not used because
+ASAP7 has none with nine ports, and the port count is what decides whether
+such a mapping is possible (An Evaluative Study of RT Component Libraries,
+section 5.3.2).
+
+The file is built from library flops and multiplexers only. Each entry is 32
+scan flops behind one integrated clock gate, and the write and read
+multiplexers are AND-OR trees of library gates. Every port is single-cycle,
+and neither level's SDC holds a timing exception that touches the file. The
+checks that show each property are listed in the following table.
+
+=====================================  ====================  ============================================
+Property                               Check                 What it reads
+=====================================  ====================  ============================================
+library flops and multiplexers only    ``make acc-ports``,   cell types of ``u_acc_file`` in the tile's
+                                       file structure        sign-off netlist (512 flops, 16 clock gates)
+                                                             and of every other cell, which must be a
+                                                             library gate, flop or clock gate, no latch
+every port single-cycle                ``make acc-ports``,   worst setup and hold path of each port in
+                                       port slack            the tile's sign-off netlist and parasitics,
+                                                             timed to the next rising edge of ``clk``
+no exception touches the file          ``make acc-ports``,   every exception of the constraints that
+                                       exceptions            sign-off applied to both levels, in
+                                                             ``func`` and ``shift`` at each corner
+=====================================  ====================  ============================================
+
+A false path from the top's chain inputs ends on the first flop of its chain,
+which the check finds outside the file in the tile's chain order. The
+constraints of the flow itself (neither sign-off mode) hold a multicycle path
+from ``scan_en``, which reaches the test enables of the file's clock gates.
+Both sign-off modes hold ``scan_en`` constant instead.
+
+A read port's paths run from the entries through its multiplexer into the
+data pins of the lane's L2 registers or of the post unit's input register. A
+write port's paths run from the lane's registers into the data pins of the
+entries and the enables of their clock gates. Scan hops between the file and
+the lanes are not port paths and are left out. The worst path of each port
+at SS (setup) and at FF and TT (hold) is given in the following table, which
+``make acc-ports`` writes from the tile's sign-off run.
+
+.. include:: acc_port_slack.rst
 
 5.4 Lane pipeline and level budget
 ----------------------------------
@@ -1028,7 +1063,32 @@ tensor engine that reset with ``rst_n``. Each run prints
 (``test=workload``) prints ``FIGURE cycles_per_pair`` from a packed batch that
 contains skipped pairs, which must be at most 272.
 
-The resets are tested at the minimum lengths of section 7.3, alone and
-together, from a random state, in mid-traffic, in each cycle of a ring-to-core
-transfer and with an access in the first cycle after each reset ends. The
+Each run also checks the latency of every valid beat on the passing bus, and
+prints it with the figure, on the RTL and in gatesim. The resets are tested at
+the minimum lengths of section 7.3 by the runs in the following table.
+
+=====================================================  ==================================
+Case                                                   Run (``test=``)
+=====================================================  ==================================
+both resets together at the minimum from the start     every run, and in gatesim from
+state                                                  three random starts and all ones
+``rst_n`` alone in mid-traffic                         ``resets``, ``reset_mid_pair``
+``ring_rst_n`` alone in mid-traffic                    ``resets``, ``reset_mid_pair``
+both together in mid-traffic, ring reset 0 to 16 ring  ``reset_mid_pair``
+cycles behind
+``rst_n`` in each core cycle of a ring-to-core write   ``resets``
+and read
+``ring_rst_n`` in each ring cycle of a ring-to-core    ``resets``
+write and read
+both in each ring cycle of a ring-to-core write        ``resets``
+``ring_rst_n`` within a write frame                    ``ring_errors``
+access in the first ring cycle after ``rst_n`` ends    ``resets``
+(a write, and a START)
+frame in the first ring cycle after ``ring_rst_n``     ``resets``
+ends (ignored) and in the next (taken, a write and
+a read)
+=====================================================  ==================================
+
+Mid-traffic resets start at random points of a batch with the status polled,
+so the engine is in an arbitrary state of its walk, rounds and drain. The
 design review document names the run that covers each fault found in review.

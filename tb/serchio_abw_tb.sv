@@ -177,12 +177,19 @@ module serchio_abw_tb;
 
   int error_count        = 0;
   int gr_latency         = -1;
+  int gr_latency_low     = -1;
+  int gr_latency_high    = -1;
+  int gr_beats           = 0;
 
+  // Every run ends here, the watchdog included, so every run reports the
+  // passing-bus latency that it measured.
   task automatic finish_run();
+    $display("passing bus: %0d beats, latency %0d to %0d cycles", gr_beats, gr_latency_low, gr_latency_high);
     $display("FIGURE gr_latency_cycles %0d", gr_latency);
-    if (gr_latency != 2) begin
+    if (gr_beats == 0 || gr_latency != 2 || gr_latency_low != 2 || gr_latency_high != 2) begin
       error_count++;
-      $display("BENCH FAIL %s: passing-bus latency measured %0d cycles, expected 2", test_name, gr_latency);
+      $display("BENCH FAIL %s: passing-bus latency measured %0d (%0d to %0d over %0d beats), expected 2",
+               test_name, gr_latency, gr_latency_low, gr_latency_high, gr_beats);
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -462,7 +469,7 @@ module serchio_abw_tb;
   logic [255:0] gr_last_data;
   logic [15:0]  gr_last_side;
   bit           gr_last_known = 1'b0;
-  int           gr_beats      = 0;
+  int           beat_latency;
 
   always @(posedge clk) begin
     logic [255:0] data;
@@ -484,8 +491,6 @@ module serchio_abw_tb;
         fail($sformatf("gr_out data %h side %h, expected %h side %h", gr_out_data[31:0], gr_out_side,
                        gr_last_data[31:0], gr_last_side));
       end
-      if (gr_out_valid === 1'b1) gr_beats++;
-
       // measured latency: the newest input beat that matches the first valid output
       if (gr_out_valid === 1'b1 && gr_latency < 0) begin
         for (int delay = 15; delay >= 0; delay--) begin
@@ -495,6 +500,14 @@ module serchio_abw_tb;
             gr_latency = delay;
           end
         end
+      end
+
+      // latency of every valid output beat, from the cycle stamped in its data
+      if (gr_out_valid === 1'b1) begin
+        gr_beats++;
+        beat_latency = int'(cycle - 1 - longint'(gr_out_data[63:0]));
+        if (gr_latency_low < 0 || beat_latency < gr_latency_low) gr_latency_low = beat_latency;
+        if (beat_latency > gr_latency_high) gr_latency_high = beat_latency;
       end
     end
 
@@ -670,6 +683,13 @@ module serchio_abw_tb;
   endtask
 
   task automatic ring_read(input logic [8:0] address, output logic [31:0] data, output bit ok);
+    ring_read_now(address, 1'b0, data, ok);
+  endtask
+
+  // With now set, the caller is at a falling edge and the header goes out in
+  // the current cycle, with no spacing from the last frame.
+  task automatic ring_read_now(input logic [8:0] address, input bit now, output logic [31:0] data,
+                               output bit ok);
     int received;
     int epoch;
     int waited;
@@ -679,7 +699,7 @@ module serchio_abw_tb;
     epoch            = ring_reset_epoch;
     read_address     = address;
     read_outstanding = 1'b1;
-    ring_send(1, 1'b1, 1'b0);
+    ring_send(1, !now, now);
     waited = 0;
     while (responses_received == received && epoch == ring_reset_epoch && waited < RESPONSE_TIMEOUT) begin
       @(posedge ring_clk);
@@ -733,14 +753,17 @@ module serchio_abw_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Both resets are low from time 0 and last exactly their minimum lengths,
+  // so every run, and every start state of gatesim, begins with both
+  // resets together at the minimum.
   task automatic power_up();
     fork
       begin
-        repeat (CORE_RESET_CYCLES + 16) @(negedge clk);
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
       end
       begin
-        repeat (RING_RESET_CYCLES + 4) @(negedge ring_clk);
+        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
         ring_rst_n = 1'b1;
       end
     join
@@ -1002,6 +1025,66 @@ module serchio_abw_tb;
     clear_status();
     check_core_reset_state("after a reset in mid-pair");
     run_batch("batch after a reset in mid-pair");
+
+    // each reset alone and both together, at their minimum lengths, at random
+    // points of a batch with the status polled
+    for (int round = 0; round < 6; round++) begin
+      reset_in_traffic(round % 3);
+    end
+    run_batch("batch after the resets in traffic");
+  endtask
+
+  // With both resets the ring reset starts up to 16 ring cycles after the
+  // core reset, or together with it.
+  task automatic reset_in_traffic(input int kind);
+    logic [31:0] status;
+    int          wait_cycles;
+    int          lag;
+    int          drained;
+
+    wait_cycles = 100 + random_below(1500);
+    lag         = random_below(2) == 0 ? 0 : random_below(RING_RESET_CYCLES + 1);
+    start_batch();
+    polling_on();
+    repeat (wait_cycles) @(posedge clk);
+    drained = drain_count;
+    case (kind)
+      RESET_CORE: begin
+        pulse_core_reset(CORE_RESET_CYCLES);
+      end
+      RESET_RING: begin
+        @(posedge ring_clk);
+        pulse_ring_reset(RING_RESET_CYCLES);
+        ring_idle(2 * RING_SETTLE);
+      end
+      default: begin
+        fork
+          pulse_core_reset(CORE_RESET_CYCLES);
+          begin
+            repeat (lag) @(posedge ring_clk);
+            pulse_ring_reset(RING_RESET_CYCLES);
+          end
+        join
+      end
+    endcase
+    polling_off();
+
+    if (kind == RESET_RING) begin
+      wait_batch();
+      check_batch("batch across a ring reset");
+      $display("ring reset after %0d cycles of a batch: %0d pairs, %0d drain beats checked", wait_cycles, pair_total,
+               drain_count);
+    end else begin
+      ring_idle(24);
+      read_status(status);
+      if ((status & ~(32'h1 << LOST)) !== (32'h1 << CORE_RESET)) begin
+        fail($sformatf("status after reset kind %0d in a batch: %h", kind, status));
+      end
+      clear_status();
+      check_core_reset_state("after a reset in a batch");
+      $display("reset kind %0d (ring lag %0d) after %0d cycles of a batch, %0d drain beats checked", kind,
+               kind == RESET_CORE ? 0 : lag, wait_cycles, drained);
+    end
   endtask
 
   // Writes a new random value to an offset entry while a reset of the given kind
@@ -1105,8 +1188,7 @@ module serchio_abw_tb;
   endtask
 
   // A read that a core reset catches returns either its data with LOST clear,
-  // or 0 with LOST set. The start moves in steps of two core cycles to save
-  // run time.
+  // or 0 with LOST set.
   task automatic read_sweep(input int points);
     logic [8:0]  address;
     logic [31:0] stored;
@@ -1122,7 +1204,7 @@ module serchio_abw_tb;
     ring_write(address, stored);
     done     = 0;
     not_done = 0;
-    for (int delay = 0; delay < 2 * points; delay += 2) begin
+    for (int delay = 0; delay < points; delay++) begin
       ring_idle(random_below(4));
       frames = node_frames;
       fork
@@ -1149,6 +1231,46 @@ module serchio_abw_tb;
     $display("crossing sweep, core reset during a read: %0d starts, read done %0d, not done %0d", points, done,
              not_done);
     expect_register(ADDR_STATUS, 32'h0, "status after a read sweep");
+  endtask
+
+  // A read that a ring reset catches is either answered with its data before
+  // the reset or not at all, and leaves no status and no stuck crossing.
+  task automatic ring_read_sweep(input int points);
+    logic [8:0]  address;
+    logic [31:0] stored;
+    logic [31:0] value;
+    int          frames;
+    int          answered;
+    int          silent;
+    bit          ok;
+
+    address = 9'(128 + random_below(128));
+    stored  = random_word() | 32'h1;
+    ring_write(address, stored);
+    answered = 0;
+    silent   = 0;
+    for (int delay = 0; delay < points; delay++) begin
+      ring_idle(random_below(4));
+      frames = node_frames;
+      fork
+        ring_read(address, value, ok);
+        begin
+          wait (node_frames != frames);
+          repeat (delay) @(posedge ring_clk);
+          pulse_ring_reset(RING_RESET_CYCLES);
+        end
+      join
+      ring_idle(24);
+      if (ok && value !== stored) begin
+        fail($sformatf("ring reset %0d cycles into a read: data %h, stored %h", delay, value, stored));
+      end
+      if (ok) answered++;
+      else silent++;
+      expect_register(address, stored, "read after a ring reset during a read");
+      expect_register(ADDR_STATUS, 32'h0, "status after a ring reset during a read");
+    end
+    $display("crossing sweep, ring reset during a read: %0d starts, answered %0d, not answered %0d", points,
+             answered, silent);
   endtask
 
   task automatic test_resets();
@@ -1204,14 +1326,30 @@ module serchio_abw_tb;
     ring_idle(24);
     ring_read(address, value, ok);
     read_status(status);
-    if (!((value === update && !status[LOST]) || (value === current && status[LOST]))) begin
+    if (value !== update || status !== (32'h1 << CORE_RESET)) begin
       fail($sformatf("write right after a core reset: value %h (old %h, new %h), status %h", value, current,
                      update, status));
     end
-    if ((status & ~(32'h1 << LOST)) !== (32'h1 << CORE_RESET)) begin
-      fail($sformatf("status after a write right after a core reset %h", status));
-    end
     clear_status();
+
+    // START in the first ring cycle after a core reset, which cleared
+    // SEQ_COUNT: an empty batch, then a full one
+    ring_write(ADDR_SEQ_COUNT, 32'(sequence_total));
+    ring_idle(NODE_SPACING);
+    @(posedge clk);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    fetch_count   = 0;
+    operand_count = 0;
+    drain_count   = 0;
+    ring_write(ADDR_CONTROL, 32'h1);
+    expect_register(ADDR_SEQ_COUNT, 32'h0, "sequence count after the reset before START");
+    ring_idle(24);
+    if (fetch_count != 0) fail($sformatf("START with SEQ_COUNT cleared by the reset issued %0d pairs", fetch_count));
+    expect_register(ADDR_STATUS, 32'h1 << CORE_RESET, "status after START right after a core reset");
+    clear_status();
+    start_batch();
+    wait_batch();
+    check_batch("batch right after a core reset");
 
     // ring write in the first ring cycle after a ring reset: the node must ignore it
     current = value;
@@ -1226,11 +1364,35 @@ module serchio_abw_tb;
     expect_register(address, current, "write in the first cycle after a ring reset");
     expect_register(ADDR_STATUS, 32'h0, "status after a write in the first cycle after a ring reset");
 
+    // The first ring edge after the release still holds the node in reset, so
+    // a frame whose header is sampled at the next edge is the first it takes.
+    ring_idle(NODE_SPACING);
+    @(posedge ring_clk);
+    pulse_ring_reset(RING_RESET_CYCLES);
+    @(negedge ring_clk);
+    frame_words[0] = ring_header(FRAME_WRITE, 0, address);
+    frame_words[1] = update[15:0];
+    frame_words[2] = update[31:16];
+    ring_send(3, 1'b0, 1'b1);
+    ring_idle(24);
+    expect_register(address, update, "write in the first cycle taken after a ring reset");
+    ring_idle(NODE_SPACING);
+    @(posedge ring_clk);
+    pulse_ring_reset(RING_RESET_CYCLES);
+    @(negedge ring_clk);
+    ring_read_now(address, 1'b1, value, ok);
+    if (!ok || value !== update) begin
+      fail($sformatf("read in the first cycle taken after a ring reset: answered %b, data %h, expected %h", ok,
+                     value, update));
+    end
+    expect_register(ADDR_STATUS, 32'h0, "status after accesses right after a ring reset");
+
     // resets at their minimum length across a ring-to-core write
     crossing_sweep(RESET_CORE, SWEEP_CORE_POINTS);
     crossing_sweep(RESET_RING, SWEEP_RING_POINTS);
     crossing_sweep(RESET_BOTH, SWEEP_RING_POINTS);
-    read_sweep(SWEEP_CORE_POINTS / 2);
+    read_sweep(SWEEP_CORE_POINTS);
+    ring_read_sweep(SWEEP_RING_POINTS);
 
     load_case("tile_small");
     load_offsets();
@@ -1366,6 +1528,35 @@ module serchio_abw_tb;
     expect_register(ADDR_SEQ_COUNT, 32'h011, "sequence count after forwarded frames");
     expect_register(ADDR_STATUS, 32'h0, "status after forwarded frames");
 
+    // A frame passed on behind a read, against the master's rules, holds the
+    // response back until it ends. The monitor checks each forwarded word at
+    // its cycle, so a response cut into the frame fails there.
+    received         = responses_received;
+    read_address     = ADDR_SEQ_COUNT;
+    read_outstanding = 1'b1;
+    frame_words[0]   = ring_header(FRAME_READ, 0, ADDR_SEQ_COUNT);
+    ring_send(1, 1'b1, 1'b0);
+    read_start = node_frame_start;
+    frame_words[0] = ring_header(FRAME_RESERVED, 1, 9'h0aa);
+    for (int w = 1; w < 16; w++) frame_words[w] = random_word()[15:0];
+    ring_send(16, 1'b0, 1'b0);
+    for (int waited = 0; waited < RESPONSE_TIMEOUT && responses_received == received; waited++) begin
+      @(posedge ring_clk);
+    end
+    if (responses_received == received) begin
+      fail("no response to a read held behind a forwarded frame");
+      read_outstanding = 1'b0;
+    end else if (read_result !== 32'h011) begin
+      fail($sformatf("response held behind a forwarded frame returned %h, expected 011", read_result));
+    end else if (int'(response_start - read_start) < 16 + FORWARD_LATENCY + 2) begin
+      fail($sformatf("response started %0d cycles after its read, inside the forwarded frame",
+                     response_start - read_start));
+    end
+    $display("response behind a forwarded frame: %0d ring cycles after its read, %0d otherwise",
+             response_start - read_start, latency);
+    ring_idle(24);
+    expect_register(ADDR_STATUS, 32'h0, "status after a response held behind a forwarded frame");
+
     // ring reset in the middle of a write frame
     for (int word = 1; word < 3; word++) begin
       old_value = 32'h0001_0002 + 32'(word);
@@ -1413,9 +1604,10 @@ module serchio_abw_tb;
     $display("test %s, seed %0d", test_name, seed);
 
     case (test_name)
-      "resets":     limit_us = 150.0;
-      "long_batch": limit_us = 100.0;
-      default:      limit_us = 30.0;
+      "resets":         limit_us = 200.0;
+      "reset_mid_pair": limit_us = 100.0;
+      "long_batch":     limit_us = 100.0;
+      default:          limit_us = 30.0;
     endcase
     fork
       begin
@@ -1443,7 +1635,6 @@ module serchio_abw_tb;
 
     // stray beats after the end
     repeat (64) @(posedge clk);
-    if (gr_beats == 0) fail("no beat passed on the gr_ bus");
     finish_run();
   end
 
