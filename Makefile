@@ -206,6 +206,10 @@ reset-sim:
 # Sign-off writes each level's netlist to layout/final.v and its parasitics
 # to parasitics/SS.spef, TT.spef and FF.spef. The top's run reads the tile's
 # verdict from the default folder.
+# The runs that generated tables and the views' manifest name. A build that
+# is not a recorded run is named by the commit of its inputs.
+TILE_RUN ?= build-$(shell git rev-parse --short HEAD)
+TOP_RUN  ?= build-$(shell git rev-parse --short HEAD)
 TILE_SIGNOFF ?= $(BUILD)/signoff/abw_tile
 TOP_SIGNOFF  ?= $(BUILD)/signoff/serchio_abw
 CHECKS       ?= $(BUILD)/checks
@@ -282,13 +286,22 @@ flat-timing: $(MENDED_LIBS)
 	  $(call flat_run,$(corner),$(mode)) || status=1;)) \
 	exit $$status
 
+# The port table goes into the specification and names the tile's run.
+ACC_TABLE ?= doc/acc_port_slack.rst
+acc_sdcs   = $(foreach mode,$(CHECK_MODES),$(foreach tag,SS TT FF, \
+               $(1)/$(mode)/$(tag)=$(2)/timing/$(mode)/$(tag)/effective.sdc))
+
 acc-ports: $(MENDED_LIBS)
-	SIGNOFF_MODE=func PORT_SDC=flow/constraints/abw_tile.sdc \
-	PORT_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
-	PORT_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
-	PORT_REPORT=$(CHECKS)/acc_port_slack.txt \
-	LIBERTY="$(strip $(call cell_libs,slow))" \
+	SIGNOFF_MODE=func PORT_RUN=$(TILE_RUN) PORT_SDC=flow/constraints/abw_tile.sdc \
+	PORT_NETLIST=$(TILE_SIGNOFF)/layout/final.v PORT_PARASITICS=$(TILE_SIGNOFF)/parasitics \
+	PORT_TABLE=$(ACC_TABLE) \
+	LIBERTY_SS="$(strip $(call cell_libs,slow))" \
+	LIBERTY_TT="$(strip $(call cell_libs,typical))" \
+	LIBERTY_FF="$(strip $(call cell_libs,fast))" \
 	sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/acc_port_slack.tcl
+	python3 flow/scripts/acc_file_check.py --netlist $(TILE_SIGNOFF)/layout/final.v \
+	  --sdc $(call acc_sdcs,abw_tile,$(TILE_SIGNOFF)) $(call acc_sdcs,serchio_abw,$(TOP_SIGNOFF)) \
+	  --tile-chains $(TILE_RESULTS)/scan_chains.txt --report $(CHECKS)/acc_file_check.txt
 
 # =============================================================================
 # Sign-off
@@ -334,3 +347,5 @@ ci:
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/signoff $(BUILD)/signoff_*
+
+include flow/views.mk
