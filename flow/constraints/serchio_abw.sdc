@@ -43,8 +43,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # Drivers and loads
 # =============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
+
+# Timing views are written with undriven clock ports, because
+# write_timing_model adds the driver's delay to every arc of the view.
+if {![info exists ::env(WRITE_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 
 # =============================================================================
 # Mode

@@ -44,26 +44,11 @@ sta::set_path_divider /
 # Constraints without a clock driver
 # =============================================================================
 
-# The top's SDC drives every input, its clock ports included, and
-# write_timing_model would add that driver's delay to every arc of the view.
-# The clock ports are therefore dropped from set_driving_cell while it is read.
+# WRITE_TIMING_VIEW keeps the driving cell off the clock ports, since
+# write_timing_model would add its delay to every arc of the view.
 set ::env(WRITE_TIMING_VIEW) 1
 set ::clock_tree_built 1
-set clock_ports {clk ring_clk}
-
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set kept {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $::clock_ports} {
-      lappend kept $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
-}
 read_sdc [readable $::env(VIEW_SDC)]
-rename set_driving_cell ""
-rename sdc_set_driving_cell set_driving_cell
 
 set_propagated_clock [all_clocks]
 
