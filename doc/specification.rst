@@ -1001,28 +1001,48 @@ east     273     ``gr_out_``, each pin level with its ``gr_in_`` pin
 9.5 Layers
 ----------
 
-Tiles route signals on M1 to M5 and the top on M1 to M7, and the top's power
-straps use M8 and M9. Odd layers run vertically and even layers horizontally.
-The pitch is 36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6 and M7 and
-80 nm on M8 and M9. The tile's pins and supply pins are on M5. At the top, M4
+Tiles route signals on M1 to M5 and the top on M1 to M7. The top's power grid
+uses M5 to M9. Odd layers run vertically and even layers horizontally. The
+pitch is 36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6 and M7 and 80 nm
+on M8 and M9. The tile's pins and supply pins are on M5. At the top, M4
 carries the SRAM pins, M4 and M6 the ``gr_`` pins, M5 the north and south
-pins, M6 the passing bus and M7 the column buses, while M9 holds the bump feed
-points.
+pins, M6 the passing bus and M7 the column buses, while M9 holds the bump
+feed points. The power straps take about 11% of the M6 tracks and 5% of the
+M7 tracks.
 
 9.6 Power grid and IR drop
 --------------------------
 
-The grid of the top has its straps on M8 and M9 and reaches the supply pins of
-each tile on M5. The SRAM gets a macro grid, and 3 mW is used for it in the drop
-analysis. The supply is fed at bumps on a 50 um grid for each rail, and each
-bump is given to sign-off as the feed points on the M9 straps under its 16 um
-pad.
+The top's grid is a mesh of M8 and M9 straps fed from the bumps, with M6 and
+M7 landing straps under it that reach the tiles' M5 supply pins and the M5
+straps of the bands. The straps of the top are given in the following table.
+Each row holds one strap of each rail at the pitch.
+
+=====  ===========  ===========  ===========================================
+Layer  Width (um)   Pitch (um)   Connects
+=====  ===========  ===========  ===========================================
+M5     0.12         5.4          M2 rails of the bands, spine and channels
+M6     0.544        10.624       tile supply pins and M5 straps, cuts at 114 nm
+M7     0.288        21.504       M6, bar cuts on V6
+M8     1.6          5.3          M7, a pair astride each tile row's centre
+M9     1.92         6.0          M8, bump feed points
+=====  ===========  ===========  ===========================================
+
+M6 is held to 0.544 um because the M6 width rule allows no wider strap across
+the track, and a direct stack from M5 to a wide M8 strap would leave an M6
+pad that breaks it. M7 is as wide as the kit's bar cuts on V6, which must be
+as wide as the metal above them. The SRAM's rails are on M4, so it gets its
+own M5, M6 and M7 straps at 2.16, 2.688 and 4.032 um with multi-cut arrays up
+to the M8 mesh, and 3 mW is used for it in the drop analysis.
+
+The supply is fed at 121 bumps on a 35 um checkerboard of 11 by 11, 61 for
+VDD and 60 for VSS, so that every band and edge lies within half a pitch of
+a bump of each rail. Each bump is given to sign-off as the feed points on the
+M9 straps under its pad.
 
 The static drop limit of 2% a rail is shared between the levels, because their
 drops add: 1.6% for the top, from the bumps to the tile supply pins, and 0.4%
-inside a tile. A hand estimate at 1.0 to 1.8 W/mm\ :sup:`2` puts the top at
-0.8% to 1.5% and the tile at about 0.2%. The static IR-drop check at both
-levels replaces these estimates.
+inside a tile. The static IR-drop check at both levels gives the figures.
 
 9.7 Clock tree
 --------------
