@@ -4,7 +4,7 @@
 
 # Run as:  klayout -zz -r flow/scripts/layout_picture.py
 #          -rd layout=FILE.def|FILE.gds -rd lefs="TECH.lef CELLS.lef ..."
-#          -rd picture=OUT.png -rd pixels=600
+#          -rd picture=OUT.png -rd pixels=600 [-rd layers="40/0 50/0"]
 
 import pya
 
@@ -22,6 +22,13 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+
+# Only the named layers, when given
+shown = globals().get("layers", "").split()
+if shown:
+    for node in view.each_layer():
+        node.visible = f"{node.source_layer}/{node.source_datatype}" in shown
+
 view.zoom_fit()
 
 size = int(pixels)
