@@ -1112,3 +1112,26 @@ a read)
 Mid-traffic resets start at random points of a batch with the status polled,
 so the engine is in an arbitrary state of its walk, rounds and drain. The
 design review document names the run that covers each fault found in review.
+
+Some slot tables of section 5.2 arise only from particular masks, and the runs
+in the following table build them on purpose. The batch that the ``masks`` run
+adds after its case is built by the testbench itself. Its operands are small
+integers in head indices 0 and 1 and its LSE and D are integers, so every sum
+and product is exact and the testbench forms P and dS without the model. The
+tile's ``tile_masks`` run repeats a pair in which its tile has all eight
+elements unmasked, with some of the tile's tokens marked invalid, and expects
+the pair's own results with the newly masked elements at +0.
+
+=============================  ================================  ==========================================
+Run                            Masks of the tile                 Purpose
+=============================  ================================  ==========================================
+``masks``, built-in batch      {3, 7} in one pair, then {3}      lanes 2 and 3 idle, lane 1 accumulating
+(tile column 0, each row)                                        entry 11, which lane 2 wrote last
+``tile_masks`` (tile bench)    {0, 1, 2, 4, 5, 6}, {4, 5, 6},    writes that no walk produces: entry 13
+                               {0, 3, 4, 7}                      from lanes 0 and 2, entries 12 and 14
+                                                                 from lanes 1 and 3, entry 4 from lane 2
+=============================  ================================  ==========================================
+
+No mask gives entry 15 to lanes 0 and 2, entry 0 to lanes 1 to 3, entry 1 to
+lanes 2 and 3 or entry 2 to lane 3, so those write decodes are never
+exercised.

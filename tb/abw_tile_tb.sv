@@ -190,6 +190,79 @@ module abw_tile_tb;
   endfunction
 
   // ===========================================================================
+  // Masks that no walk produces
+  // ===========================================================================
+
+  // Tokens 0 and 1 are the local rows and tokens 2 to 5 the local keys.
+  function automatic int entry_word(input int pair, input int row, input int column, input int token);
+    return pair * HEADER_WORDS + ((token < 2) ? 8 + row : 12 + 2 * column + (token - 2) / 2);
+  endfunction
+
+  function automatic logic [7:0] tile_mask(input int pair, input int row, input int column);
+    logic [31:0] query;
+    logic [31:0] key;
+    logic [7:0]  mask;
+
+    for (int e = 0; e < 8; e++) begin
+      query   = case_header[entry_word(pair, row, column, e / 4)][32*(e / 4) +: 32];
+      key     = case_header[entry_word(pair, row, column, 2 + e % 4)][32*(e % 2) +: 32];
+      mask[e] = query[24] && key[24] && query[23:16] == key[23:16] && key[15:0] <= query[15:0];
+    end
+    return mask;
+  endfunction
+
+  // Copies of a pair in which the tile has all eight elements unmasked, with
+  // some of its tokens marked invalid. The masks {0,1,2,4,5,6}, {4,5,6} and
+  // {0,3,4,7} put slots on lanes that no walk gives them: entry 13 on lanes 0
+  // and 2, entries 12 and 14 on lanes 1 and 3, and entry 4 on lane 2. Each copy
+  // keeps the pair's operands, so its results are the pair's own with the new
+  // masked elements at +0.
+  localparam int INVALID_COPIES = 3;
+
+  task automatic append_invalid_copies(input int row, input int column, output int first);
+    logic [5:0] invalid [0:INVALID_COPIES-1] = '{6'b100000, 6'b100001, 6'b011000};
+    logic [7:0] mask;
+    int         base;
+    int         copy;
+    int         beat;
+
+    base = -1;
+    for (int pair = 0; pair < pair_total && base < 0; pair++) begin
+      if (tile_mask(pair, row, column) == 8'hff) base = pair;
+    end
+    if (base < 0 || pair_total + INVALID_COPIES > MAX_PAIRS) begin
+      fail($sformatf("no pair of the case has tile %0d,%0d fully unmasked", row, column));
+      finish_run();
+    end
+
+    first = pair_total;
+    for (int n = 0; n < INVALID_COPIES; n++) begin
+      copy             = pair_total++;
+      case_fetch[copy] = case_fetch[base];
+      for (int w = 0; w < HEADER_WORDS; w++) begin
+        case_header[copy * HEADER_WORDS + w] = case_header[base * HEADER_WORDS + w];
+      end
+      for (int b = 0; b < DRAIN_BEATS; b++) begin
+        case_drain[copy * DRAIN_BEATS + b] = case_drain[base * DRAIN_BEATS + b];
+      end
+
+      for (int token = 0; token < 6; token++) begin
+        if (invalid[n][token]) case_header[entry_word(copy, row, column, token)][32*(token % 2) + 24] = 1'b0;
+      end
+
+      // P and dS of the new masked elements
+      mask = tile_mask(copy, row, column);
+      for (int e = 0; e < 8; e++) begin
+        for (int word = e / 4; word < 4 && !mask[e]; word += 2) begin
+          beat = copy * DRAIN_BEATS + 8 * row + 2 * word + column / 2;
+          case_drain[beat][64*(column % 2) + 16*(e % 4) +: 16] = 16'h0000;
+        end
+      end
+      $display("pair %0d copied with tile %0d,%0d mask %b", base, row, column, mask);
+    end
+  endtask
+
+  // ===========================================================================
   // Tile position and operands
   // ===========================================================================
 
@@ -604,11 +677,16 @@ module abw_tile_tb;
   endtask
 
   task automatic test_tile_masks();
+    int first;
+
     load_case("masks");
     header_mode = HEADER_EARLIEST;
     for (int column = 0; column < 4; column++) begin
       run_sequence(int'((seed + column) % 4), column, 0, pair_total, 1);
     end
+
+    append_invalid_copies(int'(seed % 4), int'((seed / 4) % 4), first);
+    run_sequence(int'(seed % 4), int'((seed / 4) % 4), first, INVALID_COPIES, 1);
   endtask
 
   task automatic test_tile_fp();

@@ -296,6 +296,143 @@ module serchio_abw_tb;
   endfunction
 
   // ===========================================================================
+  // Built-in case: single-element tiles
+  // ===========================================================================
+
+  localparam int SINGLE_TOKENS = 124;
+
+  // Small integers in head indices 0 and 1, with integer LSE and D, keep every
+  // sum and product exact, so P = 2^(S - LSE) and dS = P (dP - D) need no
+  // rounding and the bench can form them itself.
+  function automatic int single_integer(input int token, input int field, input int limit);
+    logic [31:0] hash;
+
+    hash = 32'(token) * 32'h9e37_79b1 + 32'(field) * 32'h85eb_ca6b;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2c1b_3c6d;
+    hash = hash ^ (hash >> 12);
+    return int'(hash % 32'(2 * limit + 1)) - limit;
+  endfunction
+
+  // value x 2^power, for |value| below 256
+  function automatic logic [15:0] bf16_integer(input int value, input int power);
+    int magnitude;
+    int top;
+
+    if (value == 0) return 16'h0000;
+    magnitude = (value < 0) ? -value : value;
+    top       = 0;
+    while ((magnitude >> (top + 1)) != 0) top++;
+    return {value < 0, 8'(127 + top + power), 7'(magnitude << (7 - top))};
+  endfunction
+
+  function automatic int token_sequence(input int token);
+    for (int s = 0; s < sequence_total; s++) begin
+      if (int'(case_ends[s]) > token) return s;
+    end
+    return -1;
+  endfunction
+
+  function automatic int sequence_start(input int index);
+    return (index == 0) ? 0 : int'(case_ends[index - 1]);
+  endfunction
+
+  // fields: q 0-1, k 2-3, dO 4-5, v 6-7, LSE 8, D 9
+  function automatic int single_dot(input int row, input int key, input bit gradient);
+    int base;
+    int limit;
+    int sum;
+
+    base  = gradient ? 4 : 0;
+    limit = gradient ? 7 : 2;
+    sum   = 0;
+    for (int d = 0; d < 2; d++) begin
+      sum += single_integer(row, base + d, limit) * single_integer(key, base + 2 + d, limit);
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [15:0] single_result(input int row, input int key, input bit gradient);
+    int row_sequence;
+    int power;
+
+    row_sequence = token_sequence(row);
+    if (row_sequence < 0 || token_sequence(key) != row_sequence || key > row) return 16'h0000;
+    power = single_dot(row, key, 1'b0) - single_integer(row, 8, 4);
+    if (!gradient) return bf16_integer(1, power);
+    return bf16_integer(single_dot(row, key, 1'b1) - single_integer(row, 9, 20), power);
+  endfunction
+
+  // In key block 2tr a sequence starts at key 3 of tile column 0 and ends
+  // after row 2tr of q block 4tr + 2. Tile (tr, 0) then has elements 3 and 7
+  // unmasked in pair (4tr + 1, 2tr) and element 3 alone in the next pair,
+  // whose lane 1 accumulates the dP entry that lane 2 wrote last, with lanes
+  // 2 and 3 idle.
+  task automatic load_single_element_case();
+    int           first_block;
+    int           last_block;
+    int           row;
+    logic [127:0] beat;
+
+    case_name      = "single-element tiles";
+    sequence_total = 0;
+    for (int tr = 0; tr < 4; tr++) begin
+      case_ends[sequence_total++] = 32'(32 * tr + 3);
+      case_ends[sequence_total++] = 32'(34 * tr + 17);
+    end
+    case_ends[sequence_total++] = 32'(SINGLE_TOKENS);
+    total_tokens  = SINGLE_TOKENS;
+    padded_tokens = (SINGLE_TOKENS + 15) / 16 * 16;
+
+    // operands, with random padding tokens that the mask must hide
+    for (int t = 0; t < padded_tokens; t++) begin
+      token_q[t]  = '0;
+      token_k[t]  = '0;
+      token_do[t] = '0;
+      token_v[t]  = '0;
+      if (t < total_tokens) begin
+        for (int d = 0; d < 2; d++) begin
+          token_q[t][16*d +: 16]  = bf16_integer(single_integer(t, d, 2), 0);
+          token_k[t][16*d +: 16]  = bf16_integer(single_integer(t, 2 + d, 2), 0);
+          token_do[t][16*d +: 16] = bf16_integer(single_integer(t, 4 + d, 7), 0);
+          token_v[t][16*d +: 16]  = bf16_integer(single_integer(t, 6 + d, 7), 0);
+        end
+        token_lse[t] = {bf16_integer(single_integer(t, 8, 4), 0), 16'h0000};
+        token_d[t]   = {bf16_integer(single_integer(t, 9, 20), 0), 16'h0000};
+      end else begin
+        for (int part = 0; part < 4; part++) begin
+          token_q[t][256*part +: 256]  = random_wide();
+          token_k[t][256*part +: 256]  = random_wide();
+          token_do[t][256*part +: 256] = random_wide();
+          token_v[t][256*part +: 256]  = random_wide();
+        end
+        token_lse[t] = random_word();
+        token_d[t]   = random_word();
+      end
+    end
+
+    // walk, descriptors and drain beats
+    pair_total = 0;
+    for (int i = 0; i < (total_tokens + 7) / 8; i++) begin
+      first_block = sequence_start(token_sequence(8 * i)) / 16;
+      last_block  = 8 * i / 16;
+      for (int j = first_block; j <= last_block; j++) begin
+        case_fetch[pair_total] = {16'(pair_total), 13'd0, 1'b0, j == last_block, j == first_block, 16'(j), 16'(i)};
+        for (int b = 0; b < DRAIN_BEATS; b++) begin
+          row = 8 * i + 2 * (b / 8) + (b / 2) % 2;
+          for (int m = 0; m < 8; m++) begin
+            beat[16*m +: 16] = single_result(row, 16 * j + 8 * (b % 2) + m, (b % 8) >= 4);
+          end
+          case_drain[DRAIN_BEATS * pair_total + b] = beat;
+        end
+        pair_total++;
+      end
+    end
+    case_fetch[pair_total - 1][34] = 1'b1;
+    $display("case %s: %0d tokens, %0d sequences, %0d pairs", case_name, total_tokens, sequence_total, pair_total);
+  endtask
+
+  // ===========================================================================
   // Core reset watch
   // ===========================================================================
 
@@ -896,6 +1033,10 @@ module serchio_abw_tb;
     power_up();
     load_offsets();
     run_batch("masks");
+
+    load_single_element_case();
+    load_offsets();
+    run_batch("single-element tiles");
   endtask
 
   task automatic test_drain_stall();
