@@ -1135,3 +1135,31 @@ Run                            Masks of the tile                 Purpose
 No mask gives entry 15 to lanes 0 and 2, entry 0 to lanes 1 to 3, entry 1 to
 lanes 2 and 3 or entry 2 to lane 3, so those write decodes are never
 exercised.
+
+Sign-off's mutation check leaves three mutants of the top alive, from
+mutants drawn on the RTL of commit ``2a12055``. No test can catch them, for
+the reasons given in the following table. The tile has no survivor.
+
+====  =============================================  ====================================================
+No.   Mutation                                       Why no test can catch it
+====  =============================================  ====================================================
+32    ``abw_lane_swap``, bit 1 of the augend         The addend is the lane's product of two 8-bit
+      inverted in the magnitude compare (tile 0,2,   significands, so its fraction bits 7:0 are 0. The
+      lane 1)                                        compare with bit 1 of the augend inverted differs
+                                                     only when the two are within two units and the
+                                                     addend's bits 1:0 are not 0, so every output is
+                                                     unchanged.
+96    exp2 ``f_valid`` stuck at 1 (tile 3,0)         Stage G then rewrites, each cycle, the P field of
+                                                     the element that stage F last held with that
+                                                     element's own P, or after a core reset with a P of
+                                                     the discarded pair. Every pair writes all eight P
+                                                     fields through stage F before its dS gathers read
+                                                     them and before its result words are sent.
+109   exp2 ``c_valid`` set rather than cleared by    One stale element leaves stage D in the first cycle
+      the reset (tile 3,3)                           after the reset, and its P lands in one field of
+                                                     the result buffer about four cycles later. The
+                                                     next pair writes that field before its dS gather
+                                                     reads it and before its words are sent, and the
+                                                     reset has cleared the chain's full flag, so no
+                                                     word leaves in between.
+====  =============================================  ====================================================
