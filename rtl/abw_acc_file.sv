@@ -58,15 +58,18 @@ module abw_acc_file (
     assign entry[e] = value_q;
 
 `ifndef SYNTHESIS
-    // One writer per entry. The tile may start in any state and see its reset
-    // some cycles later through the top's reset pipeline, so the check waits
-    // until the tile has been in reset once.
-    bit reset_seen = 1'b0;
+    // One writer per entry. Until the top's reset pipeline has filled, a tile
+    // sees random pulses on rst_n and random commands, so the check waits for
+    // a reset of 16 cycles, longer than the 8-cycle pipeline and shorter than
+    // the 64-cycle minimum.
+    int unsigned reset_cycles = 0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        reset_seen <= 1'b1;
-      end else if (reset_seen) begin
+        reset_cycles <= (reset_cycles < 16) ? reset_cycles + 1 : reset_cycles;
+      end else if (reset_cycles < 16) begin
+        reset_cycles <= 0;
+      end else begin
         assert (|(hit & (hit - 1'b1)) !== 1'b1);
       end
     end

@@ -83,12 +83,22 @@ module abw_result_fifo (
     end
   end
 
-  // overrun check
+`ifndef SYNTHESIS
+  // Overrun check, from the first reset of 16 cycles on, as in the
+  // accumulator file, since random pulses reach rst_n while the top's reset
+  // pipeline fills.
+  int unsigned reset_cycles = 0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= (reset_cycles < 16) ? reset_cycles + 1 : reset_cycles;
+    end else if (reset_cycles < 16) begin
+      reset_cycles <= 0;
+    end else begin
       assert (!(push && !pop && (count_q == 3'(DEPTH))));
     end
   end
+`endif
 
   assign out_valid = count_q != '0;
   assign out_last  = entries[read_pointer_q][64];
