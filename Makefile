@@ -294,7 +294,7 @@ acc_sdcs   = $(foreach mode,$(CHECK_MODES),$(foreach tag,SS TT FF, \
 acc-ports: $(MENDED_LIBS)
 	SIGNOFF_MODE=func PORT_RUN=$(TILE_RUN) PORT_SDC=flow/constraints/abw_tile.sdc \
 	PORT_NETLIST=$(TILE_SIGNOFF)/layout/final.v PORT_PARASITICS=$(TILE_SIGNOFF)/parasitics \
-	PORT_TABLE=$(ACC_TABLE) \
+	PORT_TABLE=$(ACC_TABLE) PORT_README=README.md \
 	LIBERTY_SS="$(strip $(call cell_libs,slow))" \
 	LIBERTY_TT="$(strip $(call cell_libs,typical))" \
 	LIBERTY_FF="$(strip $(call cell_libs,fast))" \

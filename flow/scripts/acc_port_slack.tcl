@@ -204,6 +204,41 @@ puts $table [table_line $rule $widths]
 close $table
 puts [exec cat $table_file]
 
+# =============================================================================
+# README summary
+# =============================================================================
+
+# The README holds the worst slack of each port between two marker lines,
+# which this script rewrites.
+if {[info exists ::env(PORT_README)]} {
+  set begin "<!-- acc-ports begin: written by flow/scripts/acc_port_slack.tcl -->"
+  set end   "<!-- acc-ports end -->"
+  set summary [dict create]
+  foreach row $rows {
+    lassign $row port check corner slack
+    dict set summary $port "$check $corner" $slack
+  }
+  set lines [list $begin "" "Worst slack of each accumulator-file port in ps, from run $run (ports 0 to 3 are the lanes', read port 4 the post unit's):" "" \
+    "| Port | Setup, SS | Hold, FF | Hold, TT |" "|---|---|---|---|"]
+  foreach port [dict keys $summary] {
+    set cells [dict get $summary $port]
+    lappend lines "| $port | [dict get $cells {setup SS}] | [dict get $cells {hold FF}] | [dict get $cells {hold TT}] |"
+  }
+  lappend lines "" $end
+  set handle [open $::env(PORT_README)]
+  set text [read $handle]
+  close $handle
+  set first [string first $begin $text]
+  set last  [string first $end $text]
+  if {$first < 0 || $last < $first} {
+    error "acc_port_slack: $::env(PORT_README) has no acc-ports marker lines"
+  }
+  set text "[string range $text 0 [expr {$first - 1}]][join $lines \n][string range $text [expr {$last + [string length $end]}] end]"
+  set handle [open $::env(PORT_README) w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
 if {$negative} {
   error "acc_port_slack: $negative port checks with negative slack"
 }

@@ -70,16 +70,45 @@ for setup, with 5% derates and 28 ps of uncertainty.
 
 The RTL is frozen at commit `18157bd`, and the frozen outline is given in the
 specification, section 9.3. From freeze on, an RTL change needs a reason from a
-report, a review or a failing test. Three changes have such reasons and are
-due at the next rebuild of the levels:
+report, a review or a failing test. The following changes were made, each for
+the reason given:
 
-- drive the tile's constant slot and exp2 table bits outside their registers
-  (sign-off `rtl` at the tile, run tile-route-4);
-- write the pair-information queue entry from the registered descriptor valid
-  rather than from `fd_ready`, whose fan-out sets the top's worst flat setup
-  path (top-route-1, flat timing);
-- replace the accumulator file's single-writer assertion, which fires in
-  gatesim before the top's reset pipeline reaches the tiles (top-route-2).
+| Commit | Change | Reason |
+|---|---|---|
+| `2a12055` | the tile's constant slot bit and exp2 table bits are driven outside their registers | sign-off `rtl` at the tile compared the removed constant registers from free start states (tile-route-4) |
+| `2a12055` | the pair-information queue entry is written from the registered descriptor valid, not from `fd_ready` | `fd_ready`'s fan-out set the top's worst flat setup path (top-route-1, flat timing) |
+| `2a12055` | the accumulator file's single-writer assertion waits for the tile's reset | it fired in top gatesim before the top's reset pipeline reached the tiles (top-route-2) |
+| `ede0b51` | that assertion and the result FIFO's overrun assertion wait for a reset of 16 consecutive cycles | top gatesim from random start seed 2 failed every test while the reset pipeline was filling |
+
+The last change is outside synthesis, so neither level's netlist changed.
+
+## Accumulator file
+
+The accumulator file is built from library flops and multiplexers only, every
+one of its nine ports is single-cycle, and neither level's SDC holds an
+exception that touches it. `make acc-ports` shows all three on the tile's
+sign-off netlist (cell types of the file, the worst path of each port, and
+every exception that sign-off applied at both levels), and writes the full
+table of each port's worst setup and hold paths into the specification,
+section 5.3.
+
+<!-- acc-ports begin: written by flow/scripts/acc_port_slack.tcl -->
+
+Worst slack of each accumulator-file port in ps, from run tile-route-5 (ports 0 to 3 are the lanes', read port 4 the post unit's):
+
+| Port | Setup, SS | Hold, FF | Hold, TT |
+|---|---|---|---|
+| read 0 | 100.2 | 87.1 | 122.4 |
+| read 1 | 41.0 | 81.7 | 114.9 |
+| read 2 | 58.9 | 59.3 | 85.1 |
+| read 3 | 48.7 | 74.4 | 106.4 |
+| read 4 | 489.3 | 70.7 | 103.8 |
+| write 0 | 83.5 | 54.1 | 76.9 |
+| write 1 | 89.7 | 44.8 | 67.3 |
+| write 2 | 130.2 | 47.4 | 70.8 |
+| write 3 | 54.0 | 47.6 | 71.2 |
+
+<!-- acc-ports end -->
 
 ## Open items
 
@@ -116,9 +145,14 @@ threads.
 then its views, then the top), runs `signoff run` in full at each level and
 then the project's own checks: `bumps` (the feed points agree with the grid),
 `reset-sim`, `scan-sim`, `check-floorplan`, `vt-share`, `clock-report`,
-`flat-timing` and `acc-ports`. It fails where any of them fails. The tile takes
-about three hours on 8 threads, most of it detailed routing, and the top about
-two. Other targets: `synth-tile`, `place-tile`, `route-tile`, `gds-tile`,
+`flat-timing` and `acc-ports`. It fails where any of them fails. On 8 threads
+the tile takes about 1.5 hours and the top about 2.5 hours, most of it
+detailed routing. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
+port table and in the views' manifest; by default they name the commit.
+
+`make views` then writes the hand-off views of both levels into
+`build/views/` with a manifest (see [doc/integration.rst](doc/integration.rst)).
+Other targets: `synth-tile`, `place-tile`, `route-tile`, `gds-tile`,
 `abstract-tile`, `synth-top`, `place-top`, `route-top`, `gds-top`, `bench`,
 `model`. Builds go to `build/`, which should be a link to a folder outside the
 checkout.
