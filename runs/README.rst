@@ -31,6 +31,7 @@ top-cts-1          clock tree    1.0     0.0      10.0    \-        \-     \-   
 top-route-1        sign-off      -33.9   \-       -12.1   0         \-     \-      \-
 top-route-2        sign-off      9.0     0.0      -8.9    0         1,175  29,146  4,336
 tile-route-5       sign-off      4.0     0.0      6.5     0         0      27,374  4,020
+top-route-3        sign-off      -17.5   -230.8   -5.8    0         0      28,229  4,733
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
@@ -59,3 +60,4 @@ The records below give the cause and the fix of each decision.
 - `top-route-1 <top-route-1.rst>`_
 - `top-route-2 <top-route-2.rst>`_
 - `tile-route-5 <tile-route-5.rst>`_
+- `top-route-3 <top-route-3.rst>`_

@@ -62,6 +62,15 @@ from   = ["u_control.u_config_regs.read_data"]
 to     = ["u_control.u_ring_node.response_data_q"]
 reason = "held by the core until the next request, captured after the synchronized acknowledge"
 
+# The chain inputs of rows 0 to 7 go straight to the scan inputs of tile row 0
+# and are false paths in func, because the tiles' timing views cannot see
+# scan_en. The tiles take scan_in only while scan_en is high.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["tile_row[*].tile_col[*].u_tile.scan_in"]
+reason = "scan chain inputs, which the tiles ignore while scan_en is held low in func"
+
 # =============================================================================
 # Modes
 # =============================================================================
