@@ -165,7 +165,7 @@ if {$mode eq "func"} {
   if {[llength $chain_inputs] != 8} {
     error "flat_timing: [llength $chain_inputs] of 8 chain inputs found"
   }
-  reset_path -from $chain_inputs
+  unset_path_exceptions -from $chain_inputs
   set timed [find_timing_paths -from $chain_inputs -path_delay min_max -group_path_count 10]
   set lines [list "" [format "chain inputs under scan_en = 0: %d timed path(s)" [llength $timed]]]
   foreach path $timed {
