@@ -99,22 +99,23 @@ so the chip's tree must reach ``clk`` earlier than the chip registers on the
 other end of each port by the macro's mean insertion delay, and ``ring_clk``
 earlier than the ring's registers by its own. Any difference between the two
 ends counts against the budgets of section 2. The register latencies of run
-top-route-2 (``make clock-report``, ``func``, the flow's parasitics) are given
-in the following table.
+top-route-3 (``make clock-report``, ``func``, the flow's final parasitics)
+are given in the following table.
 
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``clk``       SS      522.9     554.4      598.4     75.5
-``clk``       TT      409.2     434.6      473.9     64.7
-``clk``       FF      345.4     367.5      409.1     63.7
-``ring_clk``  SS      144.6     150.6      154.7     10.1
-``ring_clk``  TT      108.0     113.3      117.1     9.0
-``ring_clk``  FF      87.4      92.2       96.0      8.6
+``clk``       SS      465.7     490.7      518.5     52.9
+``clk``       TT      371.0     392.9      417.4     46.4
+``clk``       FF      323.1     343.3      368.0     44.9
+``ring_clk``  SS      138.7     140.8      143.2     4.5
+``ring_clk``  TT      106.4     108.8      111.6     5.2
+``ring_clk``  FF      89.5      92.4       96.0      6.5
 ============  ======  ========  =========  ========  =========
 
-The top's timing views (``make views`` on run top-route-2) carry different
-clock-tree arcs for ``clk``, as given in the following table. They do not
+The top's timing views of run top-route-2 (``make views``) carried different
+clock-tree arcs for ``clk``, as given in the following table; views of
+top-route-3 have not been written. They do not
 bound the register latencies above, and the difference is open (section 9).
 A chip timed with the views alone must take the insertion delay from the
 table above until it is resolved.
@@ -157,28 +158,28 @@ the register back. The passing bus has no reset and is stopped by neither.
 ======
 
 The macro has 9 full-scan chains on its west edge. The chains of rows 0 to 7
-pass through the four tiles of one column, north to south, and in run
-top-route-2 each enters its first tile through a top flop. The lengths of run top-route-2 (tiles of tile-route-4) are given in the
-following table.
+pass through the four tiles of one column, north to south, entering the first
+tile straight from their input pins. The lengths of run top-route-3 (tiles of
+tile-route-5) are given in the following table.
 
 =====  ============  ==========  ===========  =========
 Chain  Clock         Top flops   Tile flops   Length
 =====  ============  ==========  ===========  =========
-0      ``clk``       724         4 x 1,924    8,420
-1      ``clk``       723         4 x 1,925    8,423
-2      ``clk``       722         4 x 1,924    8,418
-3      ``clk``       723         4 x 1,925    8,423
-4      ``clk``       723         4 x 1,924    8,419
-5      ``clk``       722         4 x 1,925    8,422
-6      ``clk``       723         4 x 1,924    8,419
-7      ``clk``       723         4 x 1,925    8,423
-8      ``ring_clk``  133         \-           133
+0      ``clk``       722         4 x 1,922    8,410
+1      ``clk``       721         4 x 1,923    8,413
+2      ``clk``       720         4 x 1,922    8,408
+3      ``clk``       721         4 x 1,923    8,413
+4      ``clk``       721         4 x 1,922    8,409
+5      ``clk``       720         4 x 1,923    8,412
+6      ``clk``       721         4 x 1,922    8,409
+7      ``clk``       721         4 x 1,923    8,413
+8      ``ring_clk``  131         \-           131
 =====  ============  ==========  ===========  =========
 
 Chain c enters on ``scan_in[c]`` and leaves on ``scan_out[c]``. To shift,
 ``scan_en`` is held at 1 and both clocks run at 10 ns, as in the ``shift``
 constraints. ``scan_en`` is also the test enable of every clock gate, so
-gated registers shift as well. A full load takes 8,423 shift cycles. The
+gated registers shift as well. A full load takes 8,413 shift cycles. The
 chain order is in ``scan_chains.txt`` of each level's results, and
 ``make scan-sim`` shifts random patterns through every chain of the final
 netlists. The chains are stitched after placement, so the RTL ties
@@ -208,9 +209,10 @@ cycles and never stalls the ring.
 =======
 
 The macro has one supply, ``VDD`` and ``VSS``, on at all times. The top's grid
-has its straps on M8 and M9 and reaches each tile's supply pins on M5. The
-chip feeds it from bumps on a 50 um grid for each rail, each bump given to
-sign-off as the feed points on the M9 straps under its 16 um pad
+is a mesh of M8 and M9 straps with M6 and M7 landing straps that reach each
+tile's supply pins on M5 (specification, section 9.6). The chip feeds it from
+121 bumps on a 35 um checkerboard, 61 for VDD and 60 for VSS, each given to
+sign-off as the feed points on the M9 straps under its pad
 (``signoff/serchio_abw.bumps.toml``, generated from the grid and checked by
 ``make bumps``). The static drop limit of 2% a rail is shared as given in the
 following table.
@@ -218,9 +220,9 @@ following table.
 ==================  =========  ====================================  ===================
 Part                Share      Measured                              Run
 ==================  =========  ====================================  ===================
-top, bumps to tile  1.6%       2.20% on VDD, 2.46% on VSS            top-route-2
+top, bumps to tile  1.6%       1.15% on VDD, 1.02% on VSS            top-route-3
 supply pins
-tile                0.4%       0.23%                                 tile-route-4
+tile                0.4%       0.22%                                 tile-route-5
 ==================  =========  ====================================  ===================
 
 The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of the workload (one pair every
@@ -229,64 +231,52 @@ The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of t
 8 Release figures
 =================
 
-The following table gives the figures of the latest recorded runs. Each is
-replaced with the release run's figure at release.
+Release 1.0 has not been made, because the top has not passed sign-off. The
+following table gives the figures of the latest recorded runs, which the
+release run's figures will replace.
 
 ================================  ===================================  ==================================
 Figure                            Value                                Run
 ================================  ===================================  ==================================
-Sign-off verdict, tile            OPEN                                 tile-route-4
-Sign-off verdict, top             FAIL                                 top-route-2
-Setup WNS, tile, func SS          +9.6 ps                              tile-route-4, sign-off
-Hold WNS, tile                    +6.3 ps                              tile-route-4, sign-off
-Setup WNS, top, func SS           +9.0 ps                              top-route-2, sign-off
-Hold WNS, top                     -8.9 ps at FF (25 endpoints)         top-route-2, sign-off
-Flat timing                       setup -5.0 ps, hold -8.9 ps          top-route-2, ``make flat-timing``
-Accumulator-file ports            worst +17.7 ps (write port 0)        tile-route-4, ``make acc-ports``
-Power, workload                   165.8 mW (tiles 149.3 mW)            top-route-2, sign-off
-Power, tile alone                 8.96 mW                              tile-route-4, sign-off
-Static IR drop                    2.20% VDD, 2.46% VSS; tile 0.23%     top-route-2, tile-route-4
-DRC                               tile clean; top 1,175 M6.W.2         tile-route-4, top-route-2
-Placed cells                      485,178 (16 x 28,502 + 29,146)       tile-route-4, top-route-2
-Die                               384.48 x 380.70 um                   top-route-2, sign-off
-Wire length, top                  691,298 um                           top-route-2, sign-off
-Pair rate, passing latency        272 cycles, 2 cycles                 top-route-2, bench
+Sign-off verdict, tile            PASS                                 tile-route-5
+Sign-off verdict, top             TOPVERDICT                           top-route-3
+Setup WNS, tile, func SS          +4.0 ps                              tile-route-5, sign-off
+Hold WNS, tile, FF                +6.5 ps                              tile-route-5, sign-off
+Setup WNS, top, func SS           -17.5 ps (32 endpoints)              top-route-3, sign-off
+Hold WNS, top, FF                 -5.8 ps (6 endpoints)                top-route-3, sign-off
+Flat timing                       setup -22.2 ps, hold -9.9 ps at FF   top-route-3, ``make flat-timing``
+Accumulator-file ports            worst +41.0 ps setup, +44.8 ps hold  tile-route-5, ``make acc-ports``
+Power, workload                   183.8 mW                             top-route-3, sign-off
+Power, tile alone                 9.92 mW                              tile-route-5, sign-off
+Static IR drop                    1.15% VDD, 1.02% VSS; tile 0.22%     top-route-3, tile-route-5
+DRC                               clean at both levels                 tile-route-5, top-route-3
+Placed cells                      466,213 (16 x 27,374 + 28,229)       tile-route-5, top-route-3
+Die                               384.48 x 380.70 um                   top-route-3, sign-off
+Wire length, top                  674,608 um                           top-route-3, sign-off
+Pair rate, passing latency        272 cycles, 2 cycles                 top-route-3, bench
 ================================  ===================================  ==================================
 
 9 Open items
 ============
 
-The failed checks of the top (run top-route-2) are listed below, each with
-the fix that the pending list plans:
+The top (run top-route-3) fails these checks, each listed in the pending
+list:
 
-- IR drop of 2.20% on VDD and 2.46% on VSS against 1.6%, worst in the north
-  band and at the SRAM. It needs a new power grid and bump plan.
-- 1,175 DRC markers of M6.W.2, from the via stacks between the M5 and M8
-  straps. It needs narrower M8 straps where they land on M5, or M6 and M7
-  straps in the stack.
-- Hold of -8.9 ps at FF on 25 endpoints (scan inputs of the pair-information
-  queue) and -2.9 ps at TT on one.
-- Clock-pin slew of 162.6 ps at TT on 9 of 5,898 pins.
-- 103 pins over the 320 ps slew limit at SS, on long nets in the north band.
-- Equivalence and RTL checks on the 8 tile scan inputs that the stitching
-  connects to top flops.
-- Gate-level simulation, in which the accumulator file's single-writer
-  assertion fires before the top's reset reaches the tiles.
+- Setup of -17.5 ps at SS on 32 endpoints, from ``op_valid`` through its
+  input buffer tree to the enables of the input data registers.
+- Hold of -5.8 ps at FF on 6 scan hops from the pair-information queue into
+  the broadcast input registers.
+- 11 pins over the 320 ps slew limit at SS, worst 346 ps, in the north band.
 
-The tile's RTL check is pending on three registers that synthesis removed as
-constant. Three RTL changes with reasons are due at the next rebuild: the
-tile's constant slot and exp2 table bits, the pair-information queue's write
-enable, and the single-writer assertion. Beyond these:
+Beyond sign-off:
 
-- Register skew fails the project's clock report at both levels (tile
-  68.1 ps, top 75.5 ps, against 47 ps).
-- Flat timing misses setup by 5.0 ps on 2 endpoints and hold by 8.9 ps on 32.
-- The tile's hold repair adds 1,915 buffers, mostly on scan paths, and its
-  chains do not follow clock groups yet.
-- The engine has 13% more placed cells than planned.
+- Flat timing misses setup by 22.2 ps (45 endpoints) and hold by 9.9 ps at
+  FF (68 endpoints), and its proof of the chain-input false path fails,
+  because case analysis on ``scan_en`` does not disable the scan input arcs
+  of the library's scan flops.
+- Register skew of the top is 52.9 ps at SS against the 47 ps of the
+  project's clock report.
 - The top's timing views do not bound the register latency of ``clk``
-  (section 3.2).
-- The top's SDC drives its clock ports in every mode, so ``top_views.tcl``
-  drops the clock ports from ``set_driving_cell`` while the SDC is read.
+  (section 3.2), and views of top-route-3 have not been written.
 - The timing views of both levels are written from the flow's constraints,
   which keep every scan arc, rather than from ``func`` or ``shift``.

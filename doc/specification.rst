@@ -1057,20 +1057,22 @@ channels. The ring clock enters on the west edge and has a small tree in the
 west band.
 
 The tree is built in three parts. The tree builder clocks the top's registers
-and clock gates, with the tiles and the SRAM disconnected. A tree of its own
-reaches the 16 tile clock pins: a driver next to the clock port, a trunk
-buffer, a root in the spine, one buffer for each half and each quadrant and
-one above each tile's pin, so that no stage drives much more than 200 um of
-wire. A balancing pass then walks the tree from the clock port. A branch whose
-leaves are all early by more than 12 ps gets one buffer ahead of all its
-loads, and a leaf net's own clock pins get one buffer, until every register
-leaf and every tile pin plus the tile's insertion delay meets the latest leaf.
-The tile's insertion delay is the midpoint of the minimum and maximum
-clock-tree arcs of its SS view. The SRAM's clock pin joins the nearest
-register leaf last, as review finding B4 requires.
+and clock gates with SLVT buffers, with the tiles and the SRAM disconnected.
+A tree of its own leaves the register trunk after the port's repeater and
+reaches the 16 tile clock pins through one buffer for each half and each
+quadrant and one above each tile's pin. The SRAM gets a branch of its own
+from the trunk. A balancing pass then measures every leaf at the slow and the
+fast corner and adds SLVT buffers until every register leaf and every tile
+pin plus the tile's insertion delay meets the latest leaf, with each
+shortfall centred between the corners. The tile's insertion delay is read
+for each corner from its timing view, as the midpoint of the minimum and
+maximum clock-tree arcs. Leaf and upper tree nets whose sinks lie in two
+groups get a buffer for each far group. The SRAM's clock leads the
+registers that write it by about 120 ps at SS, so that its 50 ps input hold
+needs no buffers, as review finding B4 requires.
 
-The latency that results, about 660 ps at SS, is set by the tile branch, and
-the 5% derates on it cause most of the top's hold repair.
+The register latency that results is about 490 ps at SS, with the tile
+branch setting it.
 
 10 Verification
 ===============

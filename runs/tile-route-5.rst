@@ -64,3 +64,9 @@ abstract changed only in the east edge of its obstructions (88.151 to
 The picture shows M3 to M5 of the routed tile.
 
 .. image:: ../doc/tile_layout.png
+
+The bench gained tests for surviving mutants (commit ``a61b4b4``) and the
+simulation-only assertions changed (commit ``ede0b51``) after this run, so
+sign-off ran once more in full on the same layout, with ``--record``, and
+again gave SIGNOFF PASS (mutants 30 of 30, coverage 98.9% of lines and
+98.6% of branches).

@@ -24,7 +24,10 @@ placement at commit ``41f5cfc`` with the views and GDS of tile-route-5, on
 of their obstructions (88.151 against 88.128 um), and sign-off's macros
 check compares the layout's abstract with the signed-off one, so the
 finished database was written to DEF and read back with the tile-route-5
-abstract before the final report and the GDS. A clean build places the top
+abstract before the final report and the GDS. The first read-back left the
+filler cells' supply pins on no net, which sign-off's grid and ir checks
+caught (223,402 pins); the second ran the global supply connection after
+reading the DEF. A clean build places the top
 with the new views from the start and needs no such step.
 
 The ECO stage found no swap: its first path search returned the ``ring_clk``
@@ -35,20 +38,28 @@ that result was not used and the database went to sign-off unswapped.
 The committed stage keeps the first search, which serves the tile's single
 clock group, and the top's ECO stays open.
 
-The following table compares the two runs. Sign-off's figures are from the
-whole run on the database before the abstract was rewritten; the clock
-figures are the tree builder's estimates at the clock-tree step.
+Sign-off ran three times in full. The first, on the database before the
+abstract was rewritten, failed macros (the abstract), crossings (the chain
+inputs, now listed as a static crossing) and every check whose pending row
+had gone stale. The second failed grid and ir on the fillers' supply pins.
+The third, with ``--record``, gave the verdict below. The following table
+compares the two runs; the latency and skew are those of ``make
+clock-report`` on the final parasitics.
 
 =============================  ====================  =====================
 Figure                         top-route-2           top-route-3
 =============================  ====================  =====================
 Setup WNS, func SS             +9.0 ps               -17.5 ps (32 endpoints)
+Flat setup, SS / hold, FF      -5.0 / -8.9 ps        -22.2 / -9.9 ps
 Hold WNS, FF                   -8.9 ps (25)          -5.8 ps (6)
-Register latency, SS           554 ps                506 to 536 ps (estimate)
+Register latency, SS           554 ps                491 ps
+Register skew, SS / TT / FF    75.5 / 64.7 / 63.7    52.9 / 46.4 / 44.9 ps
 Hold buffers, tree + routing   4,714 + 974           1,232 + 557
 Static IR drop, VDD / VSS      2.20% / 2.46%         1.15% / 1.02%
 Slew over 320 ps at SS         103 pins, 411 ps      11 pins, 346 ps
 Detailed routing               52 min                65 min, 0 violations
+Own placed cells               29,146                28,229
+Power, workload                165.8 mW              183.8 mW
 Wire length                    691,298 um            674,607 um (router)
 =============================  ====================  =====================
 
@@ -69,3 +80,17 @@ about half of it.
 .. image:: img/top-route-3-ir-VDD.png
 
 .. image:: img/top-route-3-ir-VSS.png
+
+The project's other checks on this run: ``scan-sim``, ``reset-sim``,
+``check-floorplan``, ``vt-share`` (SLVT 6.6% of the top's cells) and
+``bumps`` pass. ``clock-report`` fails on the top's register skew at SS
+only; every tile pin plus the tile's insertion lies within 24 ps of the
+register mean at every corner. ``flat-timing`` fails on the setup and hold
+figures above and on its proof of the chain-input false path: with the
+exception lifted, 16 paths from ``scan_in[0..7]`` to the tiles' first scan
+flops are still timed, since case analysis on ``scan_en`` does not disable a
+scan flop's scan input arcs.
+
+The final verdict was::
+
+    TOPVERDICTLINE

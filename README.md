@@ -12,9 +12,9 @@ macro-free tile (`abw_tile`) under a top level (`serchio_abw`).
 
 ![Top level after routing, run top-route-2](doc/top_layout.png)
 
-The picture shows `serchio_abw` after detailed routing (run top-route-2): the
-4 x 4 tile array, the SRAM in the west band, the north and south bands and
-the spine with the two passing-bus stages.
+The picture shows M5 and M7 of `serchio_abw` after detailed routing (run
+top-route-3): the 4 x 4 tile array, whose M5 shows in purple, and the column
+buses on M7 (olive) that run from the north band down over tile rows 0 to 2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the design
@@ -23,18 +23,17 @@ review is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Status
 
-Both levels are routed to GDS and have had a whole `signoff run` in both modes
-(`func` and `shift`). Neither is signed off:
+Both levels were rebuilt with the RTL changes listed below and had a whole
+`signoff run` in both modes (`func` and `shift`):
 
-- `abw_tile` (run tile-route-4): SIGNOFF OPEN. Every check passes but `rtl`,
-  which is pending (three registers that synthesis removed as constant).
-- `serchio_abw` (run top-route-2): SIGNOFF FAIL. gatesim, equiv, rtl, ir, drc,
-  slack, clocks and electrical fail and are listed in `signoff/pending` with
-  their figures and planned fixes; levels is open through the tile.
+- `abw_tile` (run tile-route-5): **SIGNOFF PASS**, inside the frozen outline.
+- `serchio_abw` (run top-route-3): SIGNOFF TOPVERDICT. TOPSUMMARY
 
-The figures below come from runs tile-route-4 and top-route-2, whose inputs
-are those of commit `fec1a1f`, and from the sign-off runs
-recorded in `runs/signoff.csv`.
+The figures below come from runs tile-route-5 (inputs of commit `dde41f1`,
+RTL of `2a12055`, signed off again at `ede0b51`) and top-route-3 (inputs of
+commit `41f5cfc`, placement from `6691c5c`), and from the sign-off runs
+recorded in `runs/signoff.csv`. Release 1.0 is not made: it waits for the
+top to pass.
 
 ## Targets and results
 
@@ -44,27 +43,28 @@ for setup, with 5% derates and 28 ps of uncertainty.
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| Core clock, tile | 941 ps | setup +9.6 ps, hold +6.3 ps | tile-route-4, sign-off |
-| Core clock, top | 941 ps | setup +9.0 ps, hold -8.9 ps at FF (25 endpoints) | top-route-2, sign-off |
-| Flat timing across the levels | 941 ps | setup -5.0 ps (2 endpoints), hold -8.9 ps (32 endpoints) | `make flat-timing` |
-| Accumulator-file ports | single-cycle, no exceptions | worst +17.7 ps (lane 0 write), every port positive | `make acc-ports` |
-| Tile clock pins | lead the top registers by the tile's insertion | within 14 ps at every corner | `make clock-report` |
-| Clock skew and pin slew | skew 5% of the period, slew 60 ps | tile 68.1 ps skew; top 75.5 ps skew, 162.6 ps slew | `make clock-report` (fails) |
+| Core clock, tile | 941 ps | setup +4.0 ps, hold +6.5 ps at FF | tile-route-5, sign-off |
+| Core clock, top | 941 ps | setup -17.5 ps (32 endpoints, `op_valid`), hold -5.8 ps at FF (6 scan hops) | top-route-3, sign-off |
+| Flat timing across the levels | 941 ps | setup -22.2 ps (45 endpoints, `op_valid`), hold -9.9 ps at FF (68 endpoints, mostly `gr_in_data` into the passing bus) | top-route-3, `make flat-timing` |
+| Accumulator-file ports | single-cycle, no exceptions | worst +41.0 ps setup, +44.8 ps hold, no exception | tile-route-5, `make acc-ports` |
+| Register skew | 5% of the period (47 ps) | tile 30.2 ps; top 52.9 ps at SS (fails), 46.4 ps at TT, 44.9 ps at FF, register latency 491 ps at SS | `make clock-report` |
+| Clock-pin slew | 60 ps at TT | tile 21 ps, top 28 ps | sign-off |
 | Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` |
-| Passing-bus latency | exactly 2 cycles | 2 cycles in every run | top bench |
-| Engine size | about 430,000 placed cells | 485,178 (16 x 28,502 + 29,146) | tile-route-4, top-route-2 |
-| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,459 at synthesis | tile-route-4 |
-| Tile utilization | 58% at start | 57.9% at floorplan, 65.5% routed | `make check-floorplan`, sign-off |
+| Passing-bus latency | exactly 2 cycles | 2 cycles in every run, RTL and gatesim | top bench |
+| Engine size | about 430,000 placed cells | 466,213 (16 x 27,374 + 28,229) | tile-route-5, top-route-3 |
+| Hold buffers | few, none padded | tile 654 + 152, top 1,232 + 557 (tree + routing) | tile-route-5, top-route-3 |
+| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-5 |
+| Tile utilization | 58% at start | 58.6% at floorplan, 64.7% routed | `make check-floorplan`, sign-off |
 | Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` |
-| Outline | near square | 384.48 x 380.70 um, tile 88.56 x 73.44 um | specification, section 9.3 |
-| SLVT share | at most 32% of cells | 13.9% tile, 5.0% top | `make vt-share` |
-| Scan | full scan, chains per domain | 2 tile chains, 9 top chains, every chain shifts | `make scan-sim` |
+| Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` |
+| SLVT share | at most 32% of cells | 15.3% tile, 6.6% top | `make vt-share` |
+| Scan | full scan, chains per domain | 2 tile chains, 9 top chains of at most 8,413 flops | `make scan-sim` passes at both levels |
 | Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` |
-| Power | from the sustained workload | 165.8 mW (tiles 149.3 mW); tile alone 8.96 mW | sign-off |
-| Static IR drop | 1.6% top, 0.4% tile | top 2.20% VDD, 2.46% VSS; tile 0.23% | sign-off |
-| DRC, LVS, routing | clean | tile clean; top lvs and routing clean, 1,175 M6.W.2 markers | sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | tile 29/30 and 20/20, top 29/30 and 17/20 | sign-off |
-| Coverage | 90% of lines and branches | tile 99.6% and 99.5%, top 99.8% and 99.2% | sign-off |
+| Power | from the sustained workload | 183.8 mW (each tile 9.92 mW, 4.08 mW of it clock) | top-route-3, sign-off |
+| Static IR drop | 1.6% top, 0.4% tile | top 1.15% VDD, 1.02% VSS; tile 0.22% | sign-off |
+| DRC, LVS, routing | clean | clean at both levels | sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | tile 30/30 and 20/20, top 29/30 and 18/20 | sign-off |
+| Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 99.2% | sign-off |
 
 ## RTL freeze
 
@@ -112,18 +112,45 @@ Worst slack of each accumulator-file port in ps, from run tile-route-5 (ports 0 
 
 ## Open items
 
-- The top's failed checks, each with its figure and fix in `signoff/pending`:
-  the power grid and bump plan (IR drop and the M6 width rule), clock-pin slew
-  on a few leaves, 25 hold endpoints at FF, slew on long north-band nets, the
-  scan entry flops ahead of the tiles (equiv and rtl), and gatesim.
-- The project's clock report fails on register skew at both levels (tile
-  68.1 ps, top 75.5 ps, against 47 ps) and on the top's clock-pin slew.
-- Flat timing misses setup by 5.0 ps on two endpoints and hold by 8.9 ps on
-  32, which the per-level runs see as well or within a few picoseconds.
-- Tile hold repair after its tree still adds 1,915 buffers, mostly on scan
-  paths; the top's chains now follow clock groups, the tile's not yet.
-- The engine has 13% more placed cells than planned, most of it hold buffers
-  at the top (5,688) and repair in the tile.
+- Top setup: -17.5 ps at SS on 32 endpoints. `op_valid` fans out through an
+  input buffer tree to the enables of the input data registers, and hold
+  repair put buffers on the same path for the port's 0 ps minimum input
+  delay (`signoff/pending`).
+- Top hold: -5.8 ps at FF on 6 scan hops from the pair-information queue into
+  the broadcast input registers, flop to flop (`signoff/pending`). Both
+  timing misses need a buffer ECO with incremental routing, which is not yet
+  scripted. The Vt-swap ECO stage (`eco_vt_swap.tcl`) takes the first path
+  that the search returns rather than the worst, which suits the tile's one
+  clock but not the top's two; sorted by slack on the routed top, its swaps
+  gave incremental worst slacks that jumped by hundreds of picoseconds, so
+  that version is not used.
+- Top register skew: 52.9 ps at SS against 47 ps in the project's clock
+  report (`make clock-report`); TT and FF pass, as do all tile-pin offsets.
+  One SLVT balancing buffer (about 25 ps) is the finest step of the balancing.
+- Flat timing across the levels misses setup by 22.2 ps on the same `op_valid`
+  paths and hold by 9.9 ps at FF on 68 endpoints, mostly `gr_in_data` into
+  the passing bus's first stage, which the top's own run sees at no worse
+  than -5.8 ps.
+- The proof of the chain-input false path fails in `make flat-timing`: with
+  the exception lifted, the tiles' first scan flops are still timed from
+  `scan_in[0..7]`, because case analysis on `scan_en` does not disable the
+  scan input arcs of the library's scan flops. The exception rests on the
+  flop's function (`scan_en` low selects D), which no check of the project
+  yet shows.
+- Top slew: 11 pins over the 320 ps limit at SS, worst 346 ps, on long
+  north-band nets (`signoff/pending`).
+- The top of top-route-3 was placed with the tile views of tile-route-4 and
+  its finished database read back with the tile-route-5 abstract (see the
+  run record); a clean `make signoff` places it with the new views directly
+  and has not been run.
+- The tile's clock balancing added 0.96 mW of clock power a tile, about
+  15 mW for the engine.
+- The engine has 8% more placed cells than planned (466,213 against about
+  430,000).
+- The top's timing views do not bound the register latency of `clk`
+  (integration notes, section 3.2).
+- Three top mutants survive that no test can catch; the specification's test
+  plan gives the reasons.
 
 ## Building and testing
 
@@ -138,7 +165,7 @@ command:
 `make ci` runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the four-state reset
 simulation, the tile through global placement, `signoff run --early` at both
-levels and the floorplan check. A clean clone passed it in 28 minutes on 4
+levels and the floorplan check. A clean clone of commit `5b79e03` passed it in 25 minutes on 8
 threads.
 
 `make signoff` builds both levels to GDS from a clean checkout (the tile first,
