@@ -239,7 +239,7 @@ release run's figures will replace.
 Figure                            Value                                Run
 ================================  ===================================  ==================================
 Sign-off verdict, tile            PASS                                 tile-route-5
-Sign-off verdict, top             TOPVERDICT                           top-route-3
+Sign-off verdict, top             OPEN (slack, electrical)             top-route-3
 Setup WNS, tile, func SS          +4.0 ps                              tile-route-5, sign-off
 Hold WNS, tile, FF                +6.5 ps                              tile-route-5, sign-off
 Setup WNS, top, func SS           -17.5 ps (32 endpoints)              top-route-3, sign-off

@@ -93,4 +93,5 @@ scan flop's scan input arcs.
 
 The final verdict was::
 
-    TOPVERDICTLINE
+    SIGNOFF OPEN serchio_abw (not signed off): 27 passed; open: slack, electrical
+    not applicable: frozen, antenna, rebuilt, faults, record

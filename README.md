@@ -27,7 +27,10 @@ Both levels were rebuilt with the RTL changes listed below and had a whole
 `signoff run` in both modes (`func` and `shift`):
 
 - `abw_tile` (run tile-route-5): **SIGNOFF PASS**, inside the frozen outline.
-- `serchio_abw` (run top-route-3): SIGNOFF TOPVERDICT. TOPSUMMARY
+- `serchio_abw` (run top-route-3): SIGNOFF OPEN. Every check passes but `slack`
+  (setup -17.5 ps at SS on 32 endpoints, hold -5.8 ps at FF on 6) and
+  `electrical` (11 pins over the slew limit), which are pending with their
+  figures in `signoff/pending`.
 
 The figures below come from runs tile-route-5 (inputs of commit `dde41f1`,
 RTL of `2a12055`, signed off again at `ede0b51`) and top-route-3 (inputs of
