@@ -142,14 +142,18 @@ route-top: place-top
 	  $(TOP_FLOW) clean_cts clean_route && \
 	  $(TOP_FLOW) $(TOP_ROUTE_STEPS))
 
+# Fill and a first final report, then two rounds of the routed ECO (clock
+# skew, setup, hold and slew, each read from the report before it), each
+# followed by the final report again, and the GDS.
+TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl
+
 gds-top: route-top
 	$(call staged,$(TOP)/stamps/gds, \
-	  $(TOP)/stamps/route flow/scripts/top_final_report.tcl flow/scripts/eco_vt_swap.tcl \
+	  $(TOP)/stamps/route flow/scripts/top_final_report.tcl flow/scripts/eco_route.tcl \
 	  $(TILE_RESULTS)/6_final.gds, \
 	  $(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_vt_swap.tcl \
-	    RUN_LOG_NAME_STEM=6_1_eco_vt_swap && \
-	  $(TOP_FLOW) do-6_report do-gds)
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_1 && $(TOP_FLOW) do-6_report && \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_2 && $(TOP_FLOW) do-6_report do-gds)
 
 # The bump feed points follow the top's power grid, which is fixed at the
 # floorplan.

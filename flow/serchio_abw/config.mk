@@ -129,6 +129,22 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # =============================================================================
+# Routed ECO
+# =============================================================================
+
+# flow/scripts/eco_route.tcl trims the register tree of clk by Vt swaps
+# until its registers lie within 43 ps at SS (the clock report's limit is
+# 47), then mends setup below +4 ps, hold below +4 ps (+12 ps on paths
+# from input ports, for flat timing) and slew over 300 ps, on the routed
+# database.
+export ECO_SKEW_CLOCK       = clk
+export ECO_SKEW_TARGET      = 43
+export ECO_SETUP_TARGET     = 4
+export ECO_HOLD_TARGET      = 4
+export ECO_PORT_HOLD_TARGET = 12
+export ECO_SLEW_TARGET      = 300
+
+# =============================================================================
 # Routing and reports
 # =============================================================================
 

@@ -1,0 +1,630 @@
+# =============================================================================
+# eco_route.tcl : last setup, hold and slew repair on the routed database
+# =============================================================================
+
+# Runs on the filled database after a first final report, whose parasitics
+# it reads. Repairs are chosen from that timing, one kind at a time:
+#
+#   setup  a hold buffer on the failing path whose own hold slack allows it
+#          is taken out; other cells on the path move to the SLVT flavour
+#          where their hold slack allows it;
+#   hold   delay buffers go in front of each failing endpoint whose setup
+#          slack allows them;
+#   slew   the driver of a net over the slew target is sized up, or a buffer
+#          next to it takes the net's loads.
+#
+# New and resized cells are legalised with every other cell locked, the nets
+# whose pins changed lose their wires, and the detailed router routes those
+# nets again. The timer's incremental worst-slack figure
+# drifts once a cell is swapped on annotated nets (a worst setup slack of
+# -754 ps against -25.8 ps from the paths themselves), so timing is brought
+# up to date in full before every query here.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(ABW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Targets, in ps. The flow's extraction reads setup about 9 ps worse than
+# sign-off's at the top (run top-route-3). Paths from input ports get the
+# hold margin that flat timing needs, since their reference, the mean clock
+# arrival, moves by up to 8 ps once the tiles' registers are counted.
+set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 4.0}]
+set hold_target  [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET]  ? $::env(ECO_HOLD_TARGET)  : 4.0}]
+set port_hold_target [expr {[env_var_exists_and_non_empty ECO_PORT_HOLD_TARGET] ? $::env(ECO_PORT_HOLD_TARGET) : 12.0}]
+set slew_target  [expr {[env_var_exists_and_non_empty ECO_SLEW_TARGET]  ? $::env(ECO_SLEW_TARGET)  : 300.0}]
+# Hold slack that a setup repair must leave at the cell it changes.
+set hold_guard   [expr {max($hold_target, $port_hold_target) + 3.0}]
+set hold_buffer  BUFx2_ASAP7_75t_R
+
+proc fresh_timing {} {
+  sta::delays_invalid
+  sta::find_timing 1
+}
+
+# Worst paths of every group below a slack, one a endpoint.
+# Property values and path slacks come in the SDC's unit (ps); the worst-slack
+# command gives seconds.
+proc failing_paths {min_max slack_limit count} {
+  return [find_timing_paths -path_delay $min_max -sort_by_slack -group_path_count $count \
+            -endpoint_path_count 1 -slack_max $slack_limit]
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# The data-path cells of a path with their delay on it, in ps; launch and
+# capture registers left out.
+proc path_cells {path} {
+  set cells {}
+  set points [get_property $path points]
+  set previous ""
+  foreach point [lrange $points 0 end-1] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        lappend cells [get_full_name $cell] [expr {$arrival - $previous}]
+      }
+    }
+    set previous $arrival
+  }
+  return $cells
+}
+
+proc output_pin {inst_name} {
+  return [lindex [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] 0]
+}
+
+# A cell's delay at the fast corner, from its input to its output, in ps.
+proc fast_delay {inst_name} {
+  set input  [lindex [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] 0]
+  set output [output_pin $inst_name]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set in  [get_property $input  arrival_min_$edge]
+    set out [get_property $output arrival_min_$edge]
+    set delay [expr {max($delay, $out - $in)}]
+  }
+  return $delay
+}
+
+set changed_nets [dict create]
+proc touch_inst {inst} {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set ::changed_nets [$net getName] 1
+    }
+  }
+}
+
+set new_insts {}
+set report [dict create skew_swaps 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
+
+# =============================================================================
+# Clock skew
+# =============================================================================
+
+# Registers of the clock whose arrival at the slow corner lies more than the
+# target below the latest get a slower Vt on a tree buffer above them, the
+# one nearest the root whose registers all stay below the latest at both
+# corners of the session. The swap keeps the footprint, so the clock wires
+# stand. Buffers above a macro's clock pin stay, so the tiles' offsets hold.
+set skew_clock  [expr {[env_var_exists_and_non_empty ECO_SKEW_CLOCK] ? $::env(ECO_SKEW_CLOCK) : ""}]
+set skew_target [expr {[env_var_exists_and_non_empty ECO_SKEW_TARGET] ? $::env(ECO_SKEW_TARGET) : 43.0}]
+# Delay ratios of BUFx24 against its SLVT flavour, from the libraries'
+# tables at 10 ps input slew and 46 fF: RVT 1.46 (SS) and 1.26 (FF), LVT 1.17
+# and 1.10.
+set slower_flavours {R {slow 1.46 fast 1.26} L {slow 1.17 fast 1.10}}
+
+# Arrival of the rising edge at a pin, midway between early and late, at
+# each corner of the session.
+proc corner_arrivals {pin} {
+  get_property $pin arrival_max_rise
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set arrivals [dict create]
+  foreach min_max {max min} {
+    set paths [sta::Vertex_path_iterator $vertex rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      dict lappend arrivals [lindex [$path tag] 1] [expr {[$path arrival] * 1e12}]
+    }
+    $paths finish
+  }
+  set result [dict create]
+  foreach corner $::env(CORNERS) {
+    set values [dict get $arrivals $corner]
+    dict set result $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return $result
+}
+
+# Tree cells from a clock pin up to the root, nearest the root first.
+proc tree_chain {term} {
+  set chain {}
+  set net [$term getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 [$inst getName]]
+    set input NULL
+    foreach pin_term [$inst getITerms] {
+      if {[$pin_term isInputSignal] && [$pin_term getNet] ne "NULL"
+          && [[$pin_term getNet] getSigType] eq "CLOCK"} {
+        set input $pin_term
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+proc skew_figures {arrivals} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    set values [lmap {pin times} $arrivals {dict get $times $corner}]
+    lappend figures $corner [format "%.1f to %.1f ps, skew %.1f" [tcl::mathfunc::min {*}$values]       [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+  return $figures
+}
+
+set skew_swaps 0
+if {$skew_clock ne ""} {
+  fresh_timing
+  set arrivals [dict create]
+  set below [dict create]
+  set banned [dict create]
+  foreach pin [all_registers -clock $skew_clock -edge_triggered -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    set chain [tree_chain $term]
+    if {[[[$term getInst] getMaster] isBlock]} {
+      foreach name $chain {
+        dict set banned $name 1
+      }
+      continue
+    }
+    dict set arrivals [get_full_name $pin] [corner_arrivals $pin]
+    foreach name $chain {
+      dict lappend below $name [get_full_name $pin]
+    }
+  }
+  puts "eco_route: $skew_clock registers before, [skew_figures $arrivals]"
+  set corners $::env(CORNERS)
+  set latest [dict create]
+  foreach corner $corners {
+    dict set latest $corner [tcl::mathfunc::max {*}[lmap {pin times} $arrivals {dict get $times $corner}]]
+  }
+  set floor [expr {[dict get $latest slow] - $skew_target}]
+  # Stage delays before any swap.
+  set stage [dict create]
+  dict for {name pins} $below {
+    set inst [$block findInst $name]
+    if {![string match BUFx*_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set stage $name [dict merge {} [corner_arrivals [get_pins $name/Y]]]
+    set input_times [corner_arrivals [get_pins $name/A]]
+    foreach corner $corners {
+      dict set stage $name $corner [expr {[dict get $stage $name $corner] - [dict get $input_times $corner]}]
+    }
+  }
+  # Nearest the root first: more registers below.
+  set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $stage] {
+    list $name [llength [dict get $below $name]]
+  }]]
+  foreach item $order {
+    set name [lindex $item 0]
+    if {[dict exists $banned $name]} {
+      continue
+    }
+    set pins [dict get $below $name]
+    set lowest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin slow}]]
+    if {$lowest >= $floor} {
+      continue
+    }
+    foreach {flavour ratios} $slower_flavours {
+      set fits 1
+      set shift [dict create]
+      foreach corner $corners {
+        dict set shift $corner [expr {[dict get $stage $name $corner] * ([dict get $ratios $corner] - 1.0)}]
+        set highest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin $corner}]]
+        if {$highest + [dict get $shift $corner] > [dict get $latest $corner] - 1.0} {
+          set fits 0
+        }
+      }
+      if {!$fits} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set slower [regsub {_SL$} [[$inst getMaster] getName] "_$flavour"]
+      puts [format "eco_route: skew swaps %s to %s over %d registers, %.1f ps at slow"         $name $slower [llength $pins] [dict get $shift slow]]
+      $inst swapMaster [$db findMaster $slower]
+      incr skew_swaps
+      foreach pin $pins {
+        foreach corner $corners {
+          dict set arrivals $pin $corner [expr {[dict get $arrivals $pin $corner] + [dict get $shift $corner]}]
+        }
+      }
+      break
+    }
+  }
+  fresh_timing
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $skew_clock -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set arrivals [get_full_name $pin] [corner_arrivals $pin]
+    }
+  }
+  puts "eco_route: $skew_clock registers after $skew_swaps swaps, [skew_figures $arrivals]"
+}
+
+# =============================================================================
+# Setup
+# =============================================================================
+
+fresh_timing
+puts [format "eco_route: setup before %.1f ps, hold before %.1f ps" \
+  [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
+
+set removals {}
+set tried [dict create]
+for {set round 0} {$round < 12} {incr round} {
+  set paths [failing_paths max $setup_target 500]
+  if {[llength $paths] == 0} {
+    break
+  }
+  puts [format "eco_route: setup round %d, %d endpoints below %.1f ps, worst %.1f ps" \
+    $round [llength $paths] $setup_target [get_property [lindex $paths 0] slack]]
+  # Collect the moves of every failing path before any of them changes the
+  # timing, since a change invalidates the path objects.
+  # Path objects do not survive a further timing query, so their cells are
+  # read first.
+  set path_data {}
+  foreach path $paths {
+    lappend path_data [get_property $path slack] [path_cells $path]
+  }
+  # Each path takes moves, largest expected gain first, until they cover
+  # its shortfall with a fifth to spare; a move that another path took
+  # counts for this one too. A removed buffer gains its delay, an SLVT
+  # swap about a fifth of it.
+  set moves {}
+  set chosen [dict create]
+  foreach {slack cells} $path_data {
+    set need [expr {1.2 * ($setup_target - $slack)}]
+    set options {}
+    foreach {inst_name delay} $cells {
+      if {[dict exists $chosen $inst_name]} {
+        set need [expr {$need - [dict get $chosen $inst_name]}]
+        continue
+      }
+      if {[dict exists $tried $inst_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      if {[string match hold* $inst_name] && [string match BUF* $master_name]} {
+        lappend options [list remove $inst_name $delay]
+      } elseif {[regsub {_ASAP7_75t_[LR]$} $master_name {_ASAP7_75t_SL} faster]
+                && [$db findMaster $faster] ne "NULL"} {
+        lappend options [list swap $inst_name [expr {0.2 * $delay}] $faster]
+      }
+    }
+    foreach option [lsort -real -decreasing -index 2 $options] {
+      if {$need <= 0} {
+        break
+      }
+      lassign $option kind inst_name gain faster
+      dict set tried $inst_name 1
+      set output [output_pin $inst_name]
+      if {$output eq ""} {
+        continue
+      }
+      set hold_slack [get_property $output slack_min]
+      if {$kind eq "remove"} {
+        if {$hold_slack - [fast_delay $inst_name] < $hold_guard} {
+          continue
+        }
+        lappend moves remove $inst_name
+      } else {
+        if {$hold_slack < $hold_guard} {
+          continue
+        }
+        lappend moves swap $inst_name $faster
+      }
+      dict set chosen $inst_name $gain
+      set need [expr {$need - $gain}]
+    }
+  }
+  if {[llength $moves] == 0} {
+    puts "eco_route: no setup move left"
+    break
+  }
+  set index 0
+  while {$index < [llength $moves]} {
+    set kind [lindex $moves $index]
+    if {$kind eq "remove"} {
+      set inst_name [lindex $moves [expr {$index + 1}]]
+      set inst [$block findInst $inst_name]
+      touch_inst $inst
+      lappend removals $inst_name
+      # With an empty or unmatched argument remove_buffers takes every buffer.
+      set cells [get_cells -quiet $inst_name]
+      if {[llength $cells] != 1} {
+        error "eco_route: no single cell $inst_name to remove"
+      }
+      remove_buffers $cells
+      dict incr report setup_removed
+      puts "eco_route: setup removes $inst_name"
+      incr index 2
+    } else {
+      lassign [lrange $moves [expr {$index + 1}] [expr {$index + 2}]] inst_name faster
+      set inst [$block findInst $inst_name]
+      puts "eco_route: setup swaps $inst_name [[$inst getMaster] getName] -> $faster"
+      $inst swapMaster [$db findMaster $faster]
+      dict incr report setup_swapped
+      incr index 3
+    }
+  }
+  fresh_timing
+}
+
+# =============================================================================
+# Hold
+# =============================================================================
+
+# Each buffer goes next to the endpoint and feeds it alone; a second one goes
+# in front of the first where one is not enough.
+fresh_timing
+set hold_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [failing_paths min [expr {max($hold_target, $port_hold_target)}] 2000]
+  set ends {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set target [expr {[get_cells -quiet -of_objects $start] eq "" ? $port_hold_target : $hold_target}]
+    set slack [get_property $path slack]
+    if {[get_cells -quiet -of_objects $pin] ne "" && $slack < $target} {
+      lappend ends [get_full_name $pin] [expr {$slack - $target}]
+    }
+  }
+  if {[llength $ends] == 0} {
+    break
+  }
+  puts [format "eco_route: hold round %d, %d endpoints below their target, worst by %.1f ps" \
+    $round [expr {[llength $ends] / 2}] [tcl::mathfunc::min {*}[lmap {pin short} $ends {set short}]]]
+  set endpoints {}
+  foreach {pin_name slack} $ends {
+    lappend endpoints $pin_name $slack [get_property [get_pins $pin_name] slack_max]
+  }
+  set inserted 0
+  foreach {pin_name slack setup_slack} $endpoints {
+    # About 30 ps of setup for each buffer at the slow corner.
+    if {$setup_slack < $setup_target + 35.0} {
+      puts [format "eco_route: hold at %s (%.1f ps short) stays, setup slack %.1f ps" \
+        $pin_name [expr {-$slack}] $setup_slack]
+      continue
+    }
+    set pin  [get_pins $pin_name]
+    set term [sta::sta_to_db_pin $pin]
+    set box  [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set net [$term getNet]
+    dict set changed_nets [$net getName] 1
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+      -location [list $x $y] -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    lappend new_insts eco_hold_$hold_count
+    dict set changed_nets eco_hold_net_$hold_count 1
+    incr hold_count
+    incr inserted
+  }
+  dict set report hold_buffers $hold_count
+  if {$inserted == 0} {
+    break
+  }
+  fresh_timing
+}
+
+# =============================================================================
+# Slew
+# =============================================================================
+
+# Drive strength two steps up in the same family, else one, else nothing.
+proc larger_master {name} {
+  set families {
+    BUF {2 3 4 5 6f 8 10 12f 16f 24}
+    INV {1 2 3 4 5 6 8 10 12 13 14 16 20}
+    SDFH {1 2 3 4}
+  }
+  if {![regexp {^([A-Z]+)x([0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $name -> family size suffix]} {
+    return ""
+  }
+  if {![dict exists $families $family]} {
+    return ""
+  }
+  set sizes [dict get $families $family]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0} {
+    return ""
+  }
+  foreach next [lreverse [lrange $sizes [expr {$index + 1}] [expr {$index + 2}]]] {
+    set candidate ${family}x$next$suffix
+    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# The libraries' 320 ps limit, tightened to the target for this report.
+set_max_transition $slew_target [current_design]
+fresh_timing
+with_output_to_variable slew_text {
+  report_check_types -max_slew -violators -digits 1
+}
+set over_nets [dict create]
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name limit slew]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "eco_route: slew report names $pin_name, which is no pin"
+  }
+  # The database's own net name, whose brackets the timer's names escape
+  # differently.
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set net_name [$net getName]
+  if {![dict exists $over_nets $net_name] || [dict get $over_nets $net_name] < $slew} {
+    dict set over_nets $net_name $slew
+  }
+}
+set over [dict get $over_nets]
+puts "eco_route: [expr {[llength $over] / 2}] nets over the $slew_target ps slew target"
+set buffer_count 0
+foreach {net_name worst} $over {
+  set net    [$block findNet $net_name]
+  set output [$net getFirstOutput]
+  set larger ""
+  if {$output ne "NULL"} {
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    set larger [larger_master $master]
+  }
+  if {$larger ne ""} {
+    puts [format "eco_route: slew %.1f ps on %s, %s %s -> %s" $worst $net_name \
+      [$driver getName] $master $larger]
+    touch_inst $driver
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $larger] 0]
+    lappend new_insts [$driver getName]
+    dict incr report slew_sized
+  } else {
+    # Driven by a port or by the largest cell of its family.
+    set loads [lmap term [$net getITerms] {
+      expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]}
+    }]
+    if {$output ne "NULL"} {
+      set box [$output getBBox]
+      set source [$driver getName]
+    } else {
+      set bterm [lindex [$net getBTerms] 0]
+      set box [$bterm getBBox]
+      set source "port [$bterm getName]"
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    puts [format "eco_route: slew %.1f ps on %s, buffer after %s" $worst $net_name $source]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_slew_$buffer_count -net_name eco_slew_net_$buffer_count
+    dict set changed_nets $net_name 1
+    dict set changed_nets eco_slew_net_$buffer_count 1
+    lappend new_insts eco_slew_$buffer_count
+    incr buffer_count
+    dict incr report slew_buffers
+  }
+}
+
+# =============================================================================
+# Placement and routing
+# =============================================================================
+
+dict set report skew_swaps $skew_swaps
+puts "eco_route: $report"
+if {[dict size $changed_nets] == 0} {
+  if {[dict get $report setup_swapped] == 0 && $skew_swaps == 0} {
+    puts "eco_route: nothing changed, the database stands"
+  } else {
+    puts "eco_route: swaps only, the routing stands"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  }
+  exit
+}
+
+# Only new and resized cells move, into room that the fillers leave.
+remove_fillers
+
+set moving [dict create]
+foreach name $new_insts {
+  dict set moving $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# Their nets were noted at each change already; this catches nets that the
+# changes made since.
+foreach name $new_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set cells [get_cells -quiet $name]
+    set inst [expr {[llength $cells] == 1 ? [sta::sta_to_db_inst $cells] : "NULL"}]
+  }
+  if {$inst eq "NULL"} {
+    puts "eco_route: no instance $name after placement"
+    continue
+  }
+  touch_inst $inst
+}
+
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+# The router's incremental mode, started from the stored guides, stops on the
+# resizer's buffer removal (GRT-0703), so global routing runs in full; the
+# detailed router keeps the wires that are left and routes the rest.
+puts "eco_route: [dict size $changed_nets] nets to route again"
+source $::env(FASTROUTE_TCL)
+global_route {*}[expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS)
+                        : {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
+
+set drt_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$drt_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+fresh_timing
+puts [format "eco_route: setup after %.1f ps, hold after %.1f ps (placement parasitics on new nets)" \
+  [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
