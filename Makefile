@@ -225,7 +225,7 @@ TOP_FINAL_SPEF  ?= $(TOP_RESULTS)/6_final.spef
 TILE_VIEWS      ?= $(TILE)/views
 
 CLOCK_CORNERS ?= slow typical fast
-FLAT_CORNERS  ?= slow fast
+FLAT_CORNERS  ?= slow typical fast
 CHECK_MODES   ?= func shift
 
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -435,8 +435,8 @@ for {set round 0} {$round < 4} {incr round} {
     dict set changed_nets [$net getName] 1
     insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
       -location [list $x $y] -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
-    lappend new_insts eco_hold_$hold_count
-    dict set changed_nets eco_hold_net_$hold_count 1
+    # The new net is the one that now reaches the endpoint.
+    dict set changed_nets [[$term getNet] getName] 1
     incr hold_count
     incr inserted
   }
@@ -542,8 +542,9 @@ foreach {net_name worst} $over {
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads \
       -location [list $x $y] -buffer_name eco_slew_$buffer_count -net_name eco_slew_net_$buffer_count
     dict set changed_nets $net_name 1
-    dict set changed_nets eco_slew_net_$buffer_count 1
-    lappend new_insts eco_slew_$buffer_count
+    foreach load $loads {
+      dict set changed_nets [[[sta::sta_to_db_pin $load] getNet] getName] 1
+    }
     incr buffer_count
     dict incr report slew_buffers
   }
@@ -568,10 +569,19 @@ if {[dict size $changed_nets] == 0} {
 # Only new and resized cells move, into room that the fillers leave.
 remove_fillers
 
+# insert_buffer may add a number to the names given, so new cells are found
+# by their prefix.
 set moving [dict create]
 foreach name $new_insts {
   dict set moving $name 1
 }
+foreach inst [$block getInsts] {
+  if {[string match eco_* [$inst getName]]} {
+    dict set moving [$inst getName] 1
+    lappend new_insts [$inst getName]
+  }
+}
+set new_insts [lsort -unique $new_insts]
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

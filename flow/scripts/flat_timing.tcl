@@ -24,14 +24,14 @@ proc read_parasitics {spef args} {
 
 set corner $::env(FLAT_CORNER)
 set mode   $::env(SIGNOFF_MODE)
-if {$corner ni {slow fast}} {
-  error "flat_timing: FLAT_CORNER is $corner, not slow or fast"
+if {$corner ni {slow typical fast}} {
+  error "flat_timing: FLAT_CORNER is $corner, not slow, typical or fast"
 }
 if {$mode ni {func shift}} {
   error "flat_timing: SIGNOFF_MODE is $mode, not func or shift"
 }
-set tag   [dict get {slow SS fast FF} $corner]
-set check [dict get {slow max fast min} $corner]
+set tag   [dict get {slow SS typical TT fast FF} $corner]
+set check [dict get {slow max typical min fast min} $corner]
 file mkdir [file dirname $::env(FLAT_REPORT)]
 
 # =============================================================================
@@ -155,34 +155,85 @@ sta::redirect_file_end
 # =============================================================================
 
 # The SDC makes the chain inputs into the tiles false in func, since the
-# tiles' timing views can't see scan_en. Here the tiles are netlists under
-# the same case analysis: with that exception removed, no path from these
-# inputs may be timed.
-set blocked_failures 0
-if {$mode eq "func"} {
+# tiles' timing views can't see scan_en. The timer can't see it either: case
+# analysis on a scan flop's SE leaves its SI arcs timed. The proof is
+# structural instead, on the flat netlists: with that exception removed,
+# every path from these inputs must end at the SI pin of a scan flop whose
+# SE pin the case analysis holds at 0. Such a flop captures D, so nothing
+# launched at a chain input reaches a register's state in function mode.
+# In shift mode the same paths must all fail that test (SE held at 1), which
+# shows in every run that the test tells the two apart.
+proc chain_input_proof {mode} {
   set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
                                scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
   if {[llength $chain_inputs] != 8} {
     error "flat_timing: [llength $chain_inputs] of 8 chain inputs found"
   }
-  unset_path_exceptions -from $chain_inputs
-  set timed [find_timing_paths -from $chain_inputs -path_delay min_max -group_path_count 10]
-  set lines [list "" [format "chain inputs under scan_en = 0: %d timed path(s)" [llength $timed]]]
-  foreach path $timed {
-    lappend lines [format "%10.1f  %s -> %s" [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$mode eq "func"} {
+    unset_path_exceptions -from $chain_inputs
   }
-  if {[llength $timed]} {
-    set blocked_failures 1
-    lappend lines "FAIL: a chain input reaches a register in function mode"
+  set limit 2000
+  set timed [find_timing_paths -from $chain_inputs -path_delay min_max -group_path_count $limit \
+               -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {[llength $timed] >= $limit} {
+    error "flat_timing: $limit or more paths from the chain inputs, the proof is undecided"
+  }
+  set held 0
+  set live 0
+  set other {}
+  set endpoints [dict create]
+  foreach path $timed {
+    set pin [get_property $path endpoint]
+    dict set endpoints [get_full_name $pin] [get_full_name [get_property $path startpoint]]
+  }
+  dict for {end_name start_name} $endpoints {
+    set pin  [get_pins $end_name]
+    set cell [get_cells -quiet -of_objects $pin]
+    set kind other
+    if {$cell ne "" && [get_property $pin lib_pin_name] eq "SI"
+        && [string match SDFH* [get_property $cell ref_name]]} {
+      set enable [get_pins -quiet [get_full_name $cell]/SE]
+      if {[llength $enable] != 1} {
+        error "flat_timing: no SE pin on [get_full_name $cell]"
+      }
+      set value [sta::pin_sim_logic_value $enable]
+      set kind [expr {$value eq "0" ? "held" : ($value eq "1" ? "live" : "other")}]
+    }
+    if {$kind eq "held"} {
+      incr held
+    } elseif {$kind eq "live"} {
+      incr live
+    } else {
+      lappend other "$start_name -> $end_name"
+    }
+  }
+  set total [dict size $endpoints]
+  set lines [list "" [format "chain inputs, mode %s: %d endpoint(s) timed, %d at a scan input with SE held at 0, %d with SE at 1, %d elsewhere" \
+                        $mode $total $held $live [llength $other]]]
+  foreach item [lrange $other 0 9] {
+    lappend lines "  elsewhere: $item"
+  }
+  if {$total == 0} {
+    lappend lines "FAIL: no path from the chain inputs was found, so the proof has nothing to judge"
+    set failed 1
+  } elseif {$mode eq "func" && ($held != $total)} {
+    lappend lines "FAIL: a chain input reaches a register other than through a held scan input in function mode"
+    set failed 1
+  } elseif {$mode eq "shift" && ($live != $total)} {
+    lappend lines "FAIL: in shift mode the proof's test does not find every chain entry live"
+    set failed 1
   } else {
     lappend lines "PASS"
+    set failed 0
   }
   set report [open $::env(FLAT_REPORT) a]
   puts $report [join $lines \n]
   close $report
   puts [join $lines \n]
+  return $failed
 }
+
+set blocked_failures [chain_input_proof $mode]
 
 if {$worst < 0 || $blocked_failures} {
   exit 1
