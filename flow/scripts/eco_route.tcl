@@ -589,7 +589,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A site of room each side of a new cell keeps its neighbours' pins
+# reachable for the router.
+set new_cells [expr {[llength $new_insts] ? [get_cells $new_insts] : {}}]
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
 detailed_placement
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -626,8 +635,46 @@ source $::env(FASTROUTE_TCL)
 global_route {*}[expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS)
                         : {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
 
+# The router can stop with DRT-1231 on a pin that has lost its access
+# point next to a new cell. The pin's net then loses its wires too and the
+# router runs again. The message goes to the run's log, which is read back.
 set drt_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -droute_end_iter 64]
-detailed_route {*}$drt_args
+set run_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set seen_pins [dict create]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$drt_args} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+    error "eco_route: detailed routing failed in attempt $attempt: $message"
+  }
+  set log_file [open $run_log]
+  set log_text [read $log_file]
+  close $log_file
+  set pins {}
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+    if {![dict exists $seen_pins $pin_name]} {
+      dict set seen_pins $pin_name 1
+      lappend pins $pin_name
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "eco_route: DRT-1231 without a new pin in $run_log"
+  }
+  foreach pin_name $pins {
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL"} {
+      error "eco_route: no pin $pin_name in the database"
+    }
+    set net [$term getNet]
+    puts "eco_route: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route {*}[expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS)
+                          : {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
