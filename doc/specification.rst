@@ -814,11 +814,18 @@ synchronizer, so that a metastable first stage cannot drive a port. The RTL
 ties ``scan_out`` low, and the chains are stitched after global placement,
 by location within each level.
 
-At the top, chain 2c + k first passes the core flop nearest its input pin,
-so that in ``func`` the pin's path ends at that flop rather than at the scan
-input of a tile up to 350 um away. The top's own flops then follow in groups
-that share a clock net, which keeps most scan hops inside one branch of the
-clock tree. The tile's chains follow location only.
+At the top, chain 2c + k enters the tile of row 0 straight from its input
+pin, as the RTL wires it. In ``func`` the paths from ``scan_in[0..7]`` into
+the tiles are false: the tiles' timing views cannot see ``scan_en``, and the
+timer keeps a scan flop's SI arcs timed under case analysis on SE.
+``make flat-timing`` gives the proof on the final netlists, timed flat: with
+the exception lifted, every path from these pins ends at the SI pin of a
+scan flop whose SE the case analysis holds at 0, so the flop captures D and
+nothing launched at the pin reaches a register's state. In ``shift`` the
+same check must find every such entry live (SE at 1), which shows in each
+run that the check tells the two apart. The top's own flops follow the tiles
+in groups that share a clock net, which keeps most scan hops inside one
+branch of the clock tree. The tile's chains follow location only.
 
 8.2 Clock gating
 ----------------
@@ -1073,6 +1080,23 @@ needs no buffers, as review finding B4 requires.
 
 The register latency that results is about 490 ps at SS, with the tile
 branch setting it.
+
+The balancing pass works from placement estimates, and the routed tree
+spreads further (52.9 ps of register skew at SS in run top-route-3). The
+routed ECO stage (``flow/scripts/eco_route.tcl``, run twice after the first
+final report) therefore starts with a trim of the register tree: where
+registers of ``clk`` arrive more than 43 ps before the latest at SS, the
+tree buffer nearest the root above them whose registers all stay below the
+latest at both corners moves from SLVT to LVT or RVT. The swap keeps the
+buffer's footprint and wires, and buffers above a tile's or the SRAM's clock
+pin are left alone, so the tile offsets stand. The same stage then mends the
+last setup, hold and slew misses on the routed database: a hold buffer on a
+failing setup path whose own hold slack allows it is taken out and other
+cells on the path move to SLVT; a delay buffer goes in front of each hold
+endpoint below +4 ps at FF (+12 ps on paths from input ports, whose
+reference moves by up to 8 ps in flat timing); drivers of nets over 300 ps
+of slew are sized up. New cells are legalised with all others locked, and
+only the nets that changed are routed again.
 
 10 Verification
 ===============

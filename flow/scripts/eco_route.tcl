@@ -117,10 +117,10 @@ set report [dict create skew_swaps 0 setup_removed 0 setup_swapped 0 hold_buffer
 # Clock skew
 # =============================================================================
 
-# Registers of the clock whose arrival at the slow corner lies more than the
-# target below the latest get a slower Vt on a tree buffer above them, the
-# one nearest the root whose registers all stay below the latest at both
-# corners of the session. The swap keeps the footprint, so the clock wires
+# Registers of the clock whose arrival at either corner of the session lies
+# more than the target below the latest there get a slower Vt on a tree
+# buffer above them, the one nearest the root whose registers all stay below
+# the latest at both corners. The swap keeps the footprint, so the clock wires
 # stand. Buffers above a macro's clock pin stay, so the tiles' offsets hold.
 set skew_clock  [expr {[env_var_exists_and_non_empty ECO_SKEW_CLOCK] ? $::env(ECO_SKEW_CLOCK) : ""}]
 set skew_target [expr {[env_var_exists_and_non_empty ECO_SKEW_TARGET] ? $::env(ECO_SKEW_TARGET) : 43.0}]
@@ -212,7 +212,10 @@ if {$skew_clock ne ""} {
   foreach corner $corners {
     dict set latest $corner [tcl::mathfunc::max {*}[lmap {pin times} $arrivals {dict get $times $corner}]]
   }
-  set floor [expr {[dict get $latest slow] - $skew_target}]
+  set floor [dict create]
+  foreach corner $corners {
+    dict set floor $corner [expr {[dict get $latest $corner] - $skew_target}]
+  }
   # Stage delays before any swap.
   set stage [dict create]
   dict for {name pins} $below {
@@ -236,8 +239,14 @@ if {$skew_clock ne ""} {
       continue
     }
     set pins [dict get $below $name]
-    set lowest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin slow}]]
-    if {$lowest >= $floor} {
+    set early 0
+    foreach corner $corners {
+      set lowest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin $corner}]]
+      if {$lowest < [dict get $floor $corner]} {
+        set early 1
+      }
+    }
+    if {!$early} {
       continue
     }
     foreach {flavour ratios} $slower_flavours {
