@@ -45,6 +45,16 @@ set slew_target  [expr {[env_var_exists_and_non_empty ECO_SLEW_TARGET]  ? $::env
 # Hold slack that a setup repair must leave at the cell it changes.
 set hold_guard   [expr {max($hold_target, $port_hold_target) + 3.0}]
 set hold_buffer  BUFx2_ASAP7_75t_R
+# In mode swap every repair keeps the footprint of the cell it changes
+# (threshold-voltage swaps only), so the routing stands and no router runs;
+# mode route may also take buffers out, put buffers in and size drivers up.
+# A detailed route on the routed top takes about an hour however small the
+# change, since it checks and mends the whole die.
+set eco_mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "route"}]
+if {$eco_mode ni {swap route}} {
+  error "eco_route: ECO_MODE is $eco_mode, not swap or route"
+}
+puts "eco_route: mode $eco_mode"
 
 proc fresh_timing {} {
   sta::delays_invalid
@@ -111,7 +121,7 @@ proc touch_inst {inst} {
 }
 
 set new_insts {}
-set report [dict create skew_swaps 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
+set report [dict create skew_swaps 0 hold_swapped 0 slew_swapped 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
 
 # =============================================================================
 # Clock skew
@@ -332,7 +342,7 @@ for {set round 0} {$round < 12} {incr round} {
         continue
       }
       set master_name [[$inst getMaster] getName]
-      if {[string match hold* $inst_name] && [string match BUF* $master_name]} {
+      if {$eco_mode eq "route" && [string match hold* $inst_name] && [string match BUF* $master_name]} {
         lappend options [list remove $inst_name $delay]
       } elseif {[regsub {_ASAP7_75t_[LR]$} $master_name {_ASAP7_75t_SL} faster]
                 && [$db findMaster $faster] ne "NULL"} {
@@ -402,11 +412,93 @@ for {set round 0} {$round < 12} {incr round} {
 # Hold
 # =============================================================================
 
+# Swaps first: cells of the worst hold path of each failing endpoint move to
+# a slower Vt (SLVT to LVT, LVT to RVT) where their setup slack keeps the
+# setup target with the added delay to spare; the launching flop may
+# move too, which slows only its clock to output. The capturing flop stays,
+# so no clock arrival moves. Then, in mode route, delay buffers.
+proc hold_ends {} {
+  set paths [failing_paths min [expr {max($::hold_target, $::port_hold_target)}] 2000]
+  set ends {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set target [expr {[get_cells -quiet -of_objects $start] eq "" ? $::port_hold_target : $::hold_target}]
+    set slack [get_property $path slack]
+    if {[get_cells -quiet -of_objects $pin] ne "" && $slack < $target} {
+      set cells [path_cells $path]
+      set launch [get_cells -quiet -of_objects $start]
+      if {$launch ne ""} {
+        set cells [linsert $cells 0 [get_full_name $launch] 0.0]
+      }
+      lappend ends [get_full_name $pin] [expr {$slack - $target}] $cells
+    }
+  }
+  return $ends
+}
+
+fresh_timing
+set hold_swapped 0
+set hold_tried [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  set ends [hold_ends]
+  if {[llength $ends] == 0} {
+    break
+  }
+  puts [format "eco_route: hold swap round %d, %d endpoints below their target, worst by %.1f ps" \
+    $round [expr {[llength $ends] / 3}] [tcl::mathfunc::min {*}[lmap {pin short cells} $ends {set short}]]]
+  set swapped 0
+  foreach {pin_name short cells} $ends {
+    foreach {inst_name delay} $cells {
+      if {[dict exists $hold_tried $inst_name]} {
+        continue
+      }
+      dict set hold_tried $inst_name 1
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set found [get_cells -quiet $inst_name]
+        set inst [expr {[llength $found] == 1 ? [sta::sta_to_db_inst $found] : "NULL"}]
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] &&
+          ![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
+        continue
+      }
+      if {[$db findMaster $slower] eq "NULL"} {
+        continue
+      }
+      set output [output_pin [$inst getName]]
+      if {$output eq ""} {
+        continue
+      }
+      set setup_slack [get_property $output slack_max]
+      # The path's delays are the fast corner's; the slower Vt adds about
+      # 0.6 of that at the slow corner.
+      set fast_path_delay [expr {$delay > 0 ? $delay : 60.0}]
+      if {$setup_slack < $setup_target + 0.6 * $fast_path_delay} {
+        continue
+      }
+      puts "eco_route: hold swaps [$inst getName] $name -> $slower"
+      $inst swapMaster [$db findMaster $slower]
+      incr swapped
+      incr hold_swapped
+    }
+  }
+  if {$swapped == 0} {
+    break
+  }
+  fresh_timing
+}
+dict set report hold_swapped $hold_swapped
+
 # Each buffer goes next to the endpoint and feeds it alone; a second one goes
 # in front of the first where one is not enough.
 fresh_timing
 set hold_count 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 4 && $eco_mode eq "route"} {incr round} {
   set paths [failing_paths min [expr {max($hold_target, $port_hold_target)}] 2000]
   set ends {}
   foreach path $paths {
@@ -525,7 +617,15 @@ foreach {net_name worst} $over {
     set master [[$driver getMaster] getName]
     set larger [larger_master $master]
   }
-  if {$larger ne ""} {
+  if {$eco_mode eq "swap"} {
+    if {$output ne "NULL" && [regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster]
+        && [$db findMaster $faster] ne "NULL"} {
+      puts [format "eco_route: slew %.1f ps on %s, %s %s -> %s" $worst $net_name \
+        [$driver getName] $master $faster]
+      $driver swapMaster [$db findMaster $faster]
+      dict incr report slew_swapped
+    }
+  } elseif {$larger ne ""} {
     puts [format "eco_route: slew %.1f ps on %s, %s %s -> %s" $worst $net_name \
       [$driver getName] $master $larger]
     touch_inst $driver
@@ -566,7 +666,8 @@ foreach {net_name worst} $over {
 dict set report skew_swaps $skew_swaps
 puts "eco_route: $report"
 if {[dict size $changed_nets] == 0} {
-  if {[dict get $report setup_swapped] == 0 && $skew_swaps == 0} {
+  if {[dict get $report setup_swapped] == 0 && $skew_swaps == 0
+      && [dict get $report hold_swapped] == 0 && [dict get $report slew_swapped] == 0} {
     puts "eco_route: nothing changed, the database stands"
   } else {
     puts "eco_route: swaps only, the routing stands"
