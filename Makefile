@@ -144,9 +144,12 @@ route-top: place-top
 
 # Fill and a first final report, then two rounds of the routed ECO (clock
 # skew, setup, hold and slew, each read from the report before it), each
-# followed by the final report again, and the GDS. The first round only
-# swaps Vt flavours and keeps the routing; the second may add, remove and
-# size cells, and routes again only if it changed a net.
+# followed by the final report again, and the GDS. Both rounds only swap Vt
+# flavours and keep the routing. Mode route (buffers in and out, drivers
+# sized, changed nets routed again) stays in the script: on the routed top
+# its detailed route took about 25 minutes a pass over the whole die and
+# stopped in its third pass with DRT-1231 on the scan-enable pins of flops
+# that the first round had swapped, so the flow does not use it.
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl
 
 gds-top: route-top
@@ -155,7 +158,7 @@ gds-top: route-top
 	  $(TILE_RESULTS)/6_final.gds, \
 	  $(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  ECO_MODE=swap $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_1 && $(TOP_FLOW) do-6_report && \
-	  ECO_MODE=route $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_2 && $(TOP_FLOW) do-6_report do-gds)
+	  ECO_MODE=swap $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_2 && $(TOP_FLOW) do-6_report do-gds)
 
 # The bump feed points follow the top's power grid, which is fixed at the
 # floorplan.
