@@ -148,8 +148,8 @@ route-top: place-top
 # flavours and keep the routing. Mode route (buffers in and out, drivers
 # sized, changed nets routed again) stays in the script: on the routed top
 # its detailed route took about 25 minutes a pass over the whole die and
-# stopped in its third pass with DRT-1231 on the scan-enable pins of flops
-# that the first round had swapped, so the flow does not use it.
+# stopped in its third pass with DRT-1231 on the scan-enable pins of three
+# flops that no ECO round had changed, so the flow does not use it.
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl
 
 gds-top: route-top
