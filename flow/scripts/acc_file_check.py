@@ -45,7 +45,16 @@ def touches(line, file_clocks, heads):
     """Whether an exception can cover a path of the file, whose paths all
     launch and capture on the file's clocks."""
     names = {"clocks": {"from": None, "to": None}, "other": [], "options": set()}
-    for option, kind, objects in re.findall(r"(-\w+)?\s*" + OBJECTS.pattern, line):
+    # Each object belongs to the option last written before it, also inside
+    # "-from [list [get_ports a] [get_ports b]]".
+    option = ""
+    tokens = []
+    for token in re.finditer(r"(?<![\w{])(-[a-z_]+)|" + OBJECTS.pattern, line):
+        if token.group(1):
+            option = token.group(1)
+        else:
+            tokens.append((option, token.group(2), token.group(3)))
+    for option, kind, objects in tokens:
         if kind == "clocks" and option in ("-from", "-to"):
             names["clocks"][option[1:]] = set(objects.split())
         elif kind != "clocks":
