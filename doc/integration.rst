@@ -19,7 +19,7 @@ are handed off.
 each file, the database or sign-off output it was copied or written from, the
 run, the sign-off verdict, the commit and the sha256. The target fails when a
 database is not the one that a sign-off run judged. The runs must be named,
-for example ``make views TILE_RUN=tile-route-4 TOP_RUN=top-route-2``. The
+for example ``make views TILE_RUN=tile-route-6 TOP_RUN=top-route-4``. The
 files of each level are listed in the following table.
 
 ============================  ===============================================================
@@ -83,11 +83,11 @@ table. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
 ============  ====================  ===========  ==========  ============
 Port          ``func``              ``shift``    Pin (SS)    Pin (FF)
 ============  ====================  ===========  ==========  ============
-``clk``       941 ps (1.0625 GHz)   10 ns        17.66 fF    18.61 fF
-``ring_clk``  5 ns (200 MHz)        10 ns        8.74 fF     9.66 fF
+``clk``       941 ps (1.0625 GHz)   10 ns        15.40 fF    15.89 fF
+``ring_clk``  5 ns (200 MHz)        10 ns        10.37 fF    11.36 fF
 ============  ====================  ===========  ==========  ============
 
-The pin capacitances come from the top's timing views of run top-route-2.
+The pin capacitances come from the top's timing views of run top-route-4.
 Both clock pins were timed with a ``BUFx4_ASAP7_75t_L`` driver with a
 transition of 0, and the clock-pin slew limit of sign-off is 60 ps at TT.
 
@@ -99,33 +99,32 @@ so the chip's tree must reach ``clk`` earlier than the chip registers on the
 other end of each port by the macro's mean insertion delay, and ``ring_clk``
 earlier than the ring's registers by its own. Any difference between the two
 ends counts against the budgets of section 2. The register latencies of run
-top-route-3 (``make clock-report``, ``func``, the flow's final parasitics)
-are given in the following table.
+top-route-4, the release run (``make clock-report``, ``func``, the flow's
+final parasitics), are given in the following table.
 
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``clk``       SS      465.7     490.7      518.5     52.9
-``clk``       TT      371.0     392.9      417.4     46.4
-``clk``       FF      323.1     343.3      368.0     44.9
-``ring_clk``  SS      138.7     140.8      143.2     4.5
-``ring_clk``  TT      106.4     108.8      111.6     5.2
-``ring_clk``  FF      89.5      92.4       96.0      6.5
+``clk``       SS      521.9     546.6      564.7     42.8
+``clk``       TT      417.4     432.3      453.9     36.5
+``clk``       FF      356.1     372.1      399.5     43.4
+``ring_clk``  SS      136.4     139.2      142.2     5.8
+``ring_clk``  TT      104.5     107.8      111.4     7.0
+``ring_clk``  FF      87.9      91.6       95.9      8.1
 ============  ======  ========  =========  ========  =========
 
-The top's timing views of run top-route-2 (``make views``) carried different
-clock-tree arcs for ``clk``, as given in the following table; views of
-top-route-3 have not been written. They do not
-bound the register latencies above, and the difference is open (section 9).
-A chip timed with the views alone must take the insertion delay from the
-table above until it is resolved.
+The top's timing views of run top-route-4 (``make views``) carry the
+clock-tree arcs given in the following table (the smallest and largest of
+their rise values). They do not bound the register latencies above, and the
+difference is open (section 9). A chip timed with the views alone must take
+the insertion delay from the table above until it is resolved.
 
 ======  ===========================  ===========================
 Corner  ``clk`` rise, min/max (ps)   ``ring_clk`` rise, min/max
 ======  ===========================  ===========================
-SS      290.3 / 330.2                121.3 / 136.7
-TT      237.0 / 271.8                93.1 / 106.1
-FF      203.5 / 404.8                77.2 / 88.9
+SS      313.7 / 369.6                113.1 / 123.7
+TT      297.3 / 444.5                90.0 / 100.7
+FF      261.2 / 395.7                78.0 / 89.4
 ======  ===========================  ===========================
 
 4 Reset
@@ -159,8 +158,9 @@ the register back. The passing bus has no reset and is stopped by neither.
 
 The macro has 9 full-scan chains on its west edge. The chains of rows 0 to 7
 pass through the four tiles of one column, north to south, entering the first
-tile straight from their input pins. The lengths of run top-route-3 (tiles of
-tile-route-5) are given in the following table.
+tile straight from their input pins. The lengths of run top-route-4 (tiles of
+tile-route-6), which ``make scan-sim`` shifted through, are given in the
+following table.
 
 =====  ============  ==========  ===========  =========
 Chain  Clock         Top flops   Tile flops   Length
@@ -220,9 +220,9 @@ following table.
 ==================  =========  ====================================  ===================
 Part                Share      Measured                              Run
 ==================  =========  ====================================  ===================
-top, bumps to tile  1.6%       1.15% on VDD, 1.02% on VSS            top-route-3
+top, bumps to tile  1.6%       1.12% on VDD, 1.09% on VSS            top-route-4
 supply pins
-tile                0.4%       0.22%                                 tile-route-5
+tile                0.4%       0.22%                                 tile-route-6
 ==================  =========  ====================================  ===================
 
 The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of the workload (one pair every
@@ -231,52 +231,57 @@ The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of t
 8 Release figures
 =================
 
-Release 1.0 has not been made, because the top has not passed sign-off. The
-following table gives the figures of the latest recorded runs, which the
-release run's figures will replace.
+Release 1.0 is the release run recorded in the run record (tile-route-6 and
+top-route-4, built from a clean clone with the flow files of commit
+``4231a8f``). The tile signed off; the top is SIGNOFF OPEN on one hold
+endpoint (section 9). Its figures are given in the following table.
 
-================================  ===================================  ==================================
-Figure                            Value                                Run
-================================  ===================================  ==================================
-Sign-off verdict, tile            PASS                                 tile-route-5
-Sign-off verdict, top             OPEN (slack, electrical)             top-route-3
-Setup WNS, tile, func SS          +4.0 ps                              tile-route-5, sign-off
-Hold WNS, tile, FF                +6.5 ps                              tile-route-5, sign-off
-Setup WNS, top, func SS           -17.5 ps (32 endpoints)              top-route-3, sign-off
-Hold WNS, top, FF                 -5.8 ps (6 endpoints)                top-route-3, sign-off
-Flat timing                       setup -22.2 ps, hold -9.9 ps at FF   top-route-3, ``make flat-timing``
-Accumulator-file ports            worst +41.0 ps setup, +44.8 ps hold  tile-route-5, ``make acc-ports``
-Power, workload                   183.8 mW                             top-route-3, sign-off
-Power, tile alone                 9.92 mW                              tile-route-5, sign-off
-Static IR drop                    1.15% VDD, 1.02% VSS; tile 0.22%     top-route-3, tile-route-5
-DRC                               clean at both levels                 tile-route-5, top-route-3
-Placed cells                      466,213 (16 x 27,374 + 28,229)       tile-route-5, top-route-3
-Die                               384.48 x 380.70 um                   top-route-3, sign-off
-Wire length, top                  674,608 um                           top-route-3, sign-off
-Pair rate, passing latency        272 cycles, 2 cycles                 top-route-3, bench
-================================  ===================================  ==================================
+================================  ===========================================  ==================================
+Figure                            Value                                        Run
+================================  ===========================================  ==================================
+Sign-off verdict, tile            PASS                                         tile-route-6
+Sign-off verdict, top             OPEN (slack, one endpoint)                   top-route-4
+Setup WNS, tile, func SS          +4.0 ps                                      tile-route-6, sign-off
+Hold WNS, tile, FF                +6.5 ps                                      tile-route-6, sign-off
+Setup WNS, top, func SS           +18.6 ps                                     top-route-4, sign-off
+Hold WNS, top, FF                 -0.02 ps (1 endpoint)                        top-route-4, sign-off
+Hold WNS, top, TT                 +11.4 ps                                     top-route-4, sign-off
+Flat timing                       setup +4.0 ps; hold +2.5 ps TT, -12.2 ps FF  top-route-4, ``make flat-timing``
+Register skew, top                42.8 ps SS, 36.5 ps TT, 43.4 ps FF           top-route-4, ``make clock-report``
+Accumulator-file ports            worst +41.0 ps setup, +44.8 ps hold          tile-route-6, ``make acc-ports``
+Power, workload                   184.1 mW                                     top-route-4, sign-off
+Power, tile alone                 9.92 mW                                      tile-route-6, sign-off
+Static IR drop                    1.12% VDD, 1.09% VSS; tile 0.22%             top-route-4, tile-route-6
+DRC                               clean at both levels                         tile-route-6, top-route-4
+Placed cells                      467,051 (16 x 27,374 + 29,067)               tile-route-6, top-route-4
+Die                               384.48 x 380.70 um                           top-route-4, sign-off
+Wire length, top                  677,204 um                                   top-route-4, sign-off
+Pair rate, passing latency        272 cycles, 2 cycles                         top-route-4, bench
+================================  ===========================================  ==================================
 
 9 Open items
 ============
 
-The top (run top-route-3) fails these checks, each listed in the pending
-list:
+The top (run top-route-4) is open on one sign-off item, listed in the
+pending list:
 
-- Setup of -17.5 ps at SS on 32 endpoints, from ``op_valid`` through its
-  input buffer tree to the enables of the input data registers.
-- Hold of -5.8 ps at FF on 6 scan hops from the pair-information queue into
-  the broadcast input registers.
-- 11 pins over the 320 ps slew limit at SS, worst 346 ps, in the north band.
+- Hold of -0.02 ps at FF on one endpoint, ``op_data[40]`` into the
+  broadcast unit's input data register. Every cell of the path is RVT
+  already; a delay buffer needs the ECO's route mode, which the flow does
+  not use (its detailed route over the whole die stopped with DRT-1231).
 
 Beyond sign-off:
 
-- Flat timing misses setup by 22.2 ps (45 endpoints) and hold by 9.9 ps at
-  FF (68 endpoints), and its proof of the chain-input false path fails,
-  because case analysis on ``scan_en`` does not disable the scan input arcs
-  of the library's scan flops.
-- Register skew of the top is 52.9 ps at SS against the 47 ps of the
-  project's clock report.
+- Flat timing misses hold at FF by up to 12.2 ps on 62 endpoints, all on
+  paths from input ports (``op_data``, ``gr_in_data``, ``rst_n``); setup at
+  SS and hold at TT pass, as does the chain-input proof. A chip that times
+  the macro flat sees these ports about 12 ps tighter at FF than the top's
+  own run, so it should hold the minimum input delays at FF above 12 ps until
+  they are closed.
+- The tiles' clock pins lie up to 43.7 ps before the top's register mean at
+  SS (5 tiles beyond the project's 30 ps) and 30.5 ps at TT, after the ECO's
+  register-tree trim; sign-off's ``clocks`` check passes.
 - The top's timing views do not bound the register latency of ``clk``
-  (section 3.2), and views of top-route-3 have not been written.
+  (section 3.2).
 - The timing views of both levels are written from the flow's constraints,
   which keep every scan arc, rather than from ``func`` or ``shift``.

@@ -1078,25 +1078,35 @@ groups get a buffer for each far group. The SRAM's clock leads the
 registers that write it by about 120 ps at SS, so that its 50 ps input hold
 needs no buffers, as review finding B4 requires.
 
-The register latency that results is about 490 ps at SS, with the tile
-branch setting it.
+The register latency that results is about 547 ps at SS in run
+top-route-4, after the ECO's trim below (491 ps in top-route-3), with the
+tile branch and the latest register leaves setting it.
 
 The balancing pass works from placement estimates, and the routed tree
-spreads further (52.9 ps of register skew at SS in run top-route-3). The
-routed ECO stage (``flow/scripts/eco_route.tcl``, run twice after the first
-final report) therefore starts with a trim of the register tree: where
-registers of ``clk`` arrive more than 43 ps before the latest at SS, the
-tree buffer nearest the root above them whose registers all stay below the
-latest at both corners moves from SLVT to LVT or RVT. The swap keeps the
-buffer's footprint and wires, and buffers above a tile's or the SRAM's clock
-pin are left alone, so the tile offsets stand. The same stage then mends the
-last setup, hold and slew misses on the routed database: a hold buffer on a
-failing setup path whose own hold slack allows it is taken out and other
-cells on the path move to SLVT; a delay buffer goes in front of each hold
-endpoint below +4 ps at FF (+12 ps on paths from input ports, whose
-reference moves by up to 8 ps in flat timing); drivers of nets over 300 ps
-of slew are sized up. New cells are legalised with all others locked, and
-only the nets that changed are routed again.
+spreads further: 76.1 ps of register skew at SS and 63.8 ps at FF in run
+top-route-4 before its ECO. The routed ECO stage
+(``flow/scripts/eco_route.tcl``, run twice after the first final report,
+each round on the parasitics of the report before it) therefore starts with
+a trim of the register tree: where registers of ``clk`` arrive more than
+43 ps before the latest at either corner of the session, the tree buffer
+nearest the root above them whose registers all stay below the latest at
+both corners moves from SLVT to LVT or RVT. Buffers above a tile's or the
+SRAM's clock pin are left alone. In top-route-4 the two rounds moved 48
+buffers and left 42.8 ps at SS, 36.5 ps at TT and 43.4 ps at FF; the tiles'
+clock pins, which the trim does not move, then lie up to 43.7 ps before the
+register mean at SS.
+
+The same rounds mend the last setup, hold and slew misses, in the flow by
+threshold-voltage swaps only, which keep every footprint and wire: cells of
+a failing setup path move to SLVT where their hold slack allows; cells of a
+failing hold path and its launching flop move to a slower Vt where their
+setup slack allows, until each hold endpoint is at +4 ps at FF (+12 ps on
+paths from input ports, whose reference moves by up to 8 ps in flat timing);
+the driver of a net over 300 ps of slew moves to SLVT. The script's route
+mode can also take hold buffers out of setup paths, put delay buffers in and
+size drivers up, and then routes the changed nets again; its detailed route
+on the routed top checks the whole die (about 25 minutes a pass) and
+stopped with DRT-1231, so the flow does not use it.
 
 10 Verification
 ===============

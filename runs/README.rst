@@ -26,12 +26,15 @@ tile-route-3       global route  -2.1    -4.4     \-      0         \-     \-   
 tile-route-3       detail route  \-      \-       \-      \-        40     \-      \-
 top-place-3        detail place  -6.1    -6.1     \-      \-        \-     18,848  3,198
 tile-route-4       detail route  -0.9    -0.9     6.3     0         0      28,502  4,068
-tile-route-4       ECO, sign-off 9.6     0.0      6.3     0         0      28,502  4,068
+tile-route-4       ECO sign-off  9.6     0.0      6.3     0         0      28,502  4,068
 top-cts-1          clock tree    1.0     0.0      10.0    \-        \-     \-      \-
 top-route-1        sign-off      -33.9   \-       -12.1   0         \-     \-      \-
 top-route-2        sign-off      9.0     0.0      -8.9    0         1,175  29,146  4,336
 tile-route-5       sign-off      4.0     0.0      6.5     0         0      27,374  4,020
 top-route-3        sign-off      -17.5   -230.8   -5.8    0         0      28,229  4,733
+tile-route-6       sign-off      4.0     0.0      6.5     0         0      27,374  4,020
+top-route-4        detail route  -28.4   -1,057   \-      0         0      \-      \-
+top-route-4        ECO sign-off  18.6    0.0      -0.02   0         0      29,067  4,757
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
@@ -42,7 +45,10 @@ macros. tile-route-3 was stopped at 40 router violations; tile-route-4
 finished it. From tile-route-4 on, WNS and hold are sign-off's (hold at SS
 for the tile, at FF for the top), and the top's DRC column counts the kit
 deck's markers. top-route-1 used provisional tile views and was not run
-through drc.
+through drc. tile-route-6 and top-route-4 are the release run, built from a
+clean clone (`release-1.0 <release-1.0.rst>`_); the WNS and TNS of
+top-route-4 at detailed route are the flow's own final report before the
+ECO.
 
 2 Records
 =========
@@ -61,3 +67,4 @@ The records below give the cause and the fix of each decision.
 - `top-route-2 <top-route-2.rst>`_
 - `tile-route-5 <tile-route-5.rst>`_
 - `top-route-3 <top-route-3.rst>`_
+- `release-1.0 (tile-route-6, top-route-4) <release-1.0.rst>`_

@@ -10,64 +10,67 @@ pairs that share a sequence and are not wholly above the causal diagonal. The
 engine is hardened in ASAP7 at 941 ps (1.0625 GHz) at SS as 16 copies of one
 macro-free tile (`abw_tile`) under a top level (`serchio_abw`).
 
-![Top level after routing, run top-route-2](doc/top_layout.png)
+![Top level after routing, run top-route-4](doc/top_layout.png)
 
 The picture shows M5 and M7 of `serchio_abw` after detailed routing (run
-top-route-3): the 4 x 4 tile array, whose M5 shows in purple, and the column
+top-route-4): the 4 x 4 tile array, whose M5 shows in purple, and the column
 buses on M7 (olive) that run from the north band down over tile rows 0 to 2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst), and the design
-review is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
+and registers are in [doc/interface.rst](doc/interface.rst), the design
+review is [doc/design_review.rst](doc/design_review.rst) and the integration
+guide is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/README.rst).
 
-## Status
+## Status: release 1.0
 
-Both levels were rebuilt with the RTL changes listed below and had a whole
-`signoff run` in both modes (`func` and `shift`):
+Release 1.0 is the release run recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst): both levels built from a clean
+clone with an empty build folder, on 8 threads, from the flow files of commit
+`4231a8f` (the tile's from `aea5dc8`, whose tile flow files are the same),
+then `signoff run` in full at each level in both modes and the project's own
+checks.
 
-- `abw_tile` (run tile-route-5): **SIGNOFF PASS**, inside the frozen outline.
-- `serchio_abw` (run top-route-3): SIGNOFF OPEN. Every check passes but `slack`
-  (setup -17.5 ps at SS on 32 endpoints, hold -5.8 ps at FF on 6) and
-  `electrical` (11 pins over the slew limit), which are pending with their
-  figures in `signoff/pending`.
-
-The figures below come from runs tile-route-5 (inputs of commit `dde41f1`,
-RTL of `2a12055`, signed off again at `ede0b51`) and top-route-3 (inputs of
-commit `41f5cfc`, placement from `6691c5c`), and from the sign-off runs
-recorded in `runs/signoff.csv`. Release 1.0 is not made: it waits for the
-top to pass.
+- `abw_tile` (run tile-route-6): **SIGNOFF PASS**, inside the frozen outline.
+  The run reproduced tile-route-5 byte for byte in its abstract and timing
+  views.
+- `serchio_abw` (run top-route-4): SIGNOFF OPEN. 27 checks pass, among them drc, lvs, ir, electrical, clocks, equiv, gatesim, mutants and levels; `slack` is open on one hold endpoint at FF, short by 0.02 ps, which `signoff/pending` lists. Setup is +18.6 ps at SS.
+- Project checks: `bumps`, `reset-sim`, `scan-sim`, `check-floorplan` and `vt-share` pass. `clock-report` passes register skew at every corner and fails the tiles' clock offsets (5 tiles at SS, 1 at TT). `flat-timing` passes setup at SS, hold at TT and the chain-input proof, and fails hold at FF on 62 endpoints from input ports (worst -12.2 ps). `acc-ports` passes.
 
 ## Targets and results
 
-The following table sets each target of the specification against the latest
-measured figure and the run or check that gave it. Timing is sign-off's, at SS
-for setup, with 5% derates and 28 ps of uncertainty.
+The following table sets each target of the specification against the
+figure of the release run (tile-route-6 and top-route-4, inputs of commit
+`4231a8f`) and the check that gave it. Timing is sign-off's, at SS for setup,
+with 5% derates and 28 ps of uncertainty.
 
-| Target | Specification | Measured | Run or check |
-|---|---|---|---|
-| Core clock, tile | 941 ps | setup +4.0 ps, hold +6.5 ps at FF | tile-route-5, sign-off |
-| Core clock, top | 941 ps | setup -17.5 ps (32 endpoints, `op_valid`), hold -5.8 ps at FF (6 scan hops) | top-route-3, sign-off |
-| Flat timing across the levels | 941 ps | setup -22.2 ps (45 endpoints, `op_valid`), hold -9.9 ps at FF (68 endpoints, mostly `gr_in_data` into the passing bus) | top-route-3, `make flat-timing` |
-| Accumulator-file ports | single-cycle, no exceptions | worst +41.0 ps setup, +44.8 ps hold, no exception | tile-route-5, `make acc-ports` |
-| Register skew | 5% of the period (47 ps) | tile 30.2 ps; top 52.9 ps at SS (fails), 46.4 ps at TT, 44.9 ps at FF, register latency 491 ps at SS | `make clock-report` |
-| Clock-pin slew | 60 ps at TT | tile 21 ps, top 28 ps | sign-off |
-| Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` |
-| Passing-bus latency | exactly 2 cycles | 2 cycles in every run, RTL and gatesim | top bench |
-| Engine size | about 430,000 placed cells | 466,213 (16 x 27,374 + 28,229) | tile-route-5, top-route-3 |
-| Hold buffers | few, none padded | tile 654 + 152, top 1,232 + 557 (tree + routing) | tile-route-5, top-route-3 |
-| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-5 |
-| Tile utilization | 58% at start | 58.6% at floorplan, 64.7% routed | `make check-floorplan`, sign-off |
-| Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` |
-| Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` |
-| SLVT share | at most 32% of cells | 15.3% tile, 6.6% top | `make vt-share` |
-| Scan | full scan, chains per domain | 2 tile chains, 9 top chains of at most 8,413 flops | `make scan-sim` passes at both levels |
-| Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` |
-| Power | from the sustained workload | 183.8 mW (each tile 9.92 mW, 4.08 mW of it clock) | top-route-3, sign-off |
-| Static IR drop | 1.6% top, 0.4% tile | top 1.15% VDD, 1.02% VSS; tile 0.22% | sign-off |
-| DRC, LVS, routing | clean | clean at both levels | sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | tile 30/30 and 20/20, top 29/30 and 18/20 | sign-off |
-| Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 99.2% | sign-off |
+| Target | Specification | Measured | Check | Result |
+|---|---|---|---|---|
+| Core clock, tile | 941 ps | setup +4.0 ps, hold +6.5 ps at FF | sign-off `slack` | closed |
+| Core clock, top | 941 ps | setup +18.6 ps; hold -0.02 ps at FF on 1 of 16,919 endpoints (`op_data[40]`) | sign-off `slack` | open |
+| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +2.5 ps at TT and -12.2 ps at FF on 62 endpoints, all from input ports (`op_data`, `gr_in_data`, `rst_n`) | `make flat-timing` | open |
+| Chain-input false path | proven | every path from `scan_in[0..7]` ends at a scan input held by SE = 0 in `func` (8 of 8), all live in `shift` | `make flat-timing` | closed |
+| Accumulator-file ports | single-cycle, no exceptions | worst +41.0 ps setup, +44.8 ps hold, no exception on the file | `make acc-ports` | closed |
+| Register skew | 5% of the period (47 ps) | tile 30.2 ps; top 42.8 ps at SS, 36.5 ps at TT, 43.4 ps at FF | `make clock-report` | closed |
+| Tile clock offset | within 30 ps of the top's register mean | 11 of 16 tiles within; worst -43.7 ps at SS (tile 2,3), -30.5 ps at TT | `make clock-report` | open |
+| Clock-pin slew | 60 ps at TT | tile 21 ps, top 28 ps | sign-off `clocks` | closed |
+| Slew | 320 ps at SS | no pin over the limit at either level | sign-off `electrical` | closed |
+| Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` | closed |
+| Passing-bus latency | exactly 2 cycles | 2 cycles in every run, RTL and gatesim | top bench | closed |
+| Engine size | about 430,000 placed cells | 467,051 (16 x 27,374 + 29,067) | sign-off | over by 9% |
+| Hold buffers | few, none padded | tile 654 + 152, top 3,508 + 1,269 (tree + global route) | flow logs | see open items |
+| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-6 | closed |
+| Tile utilization | 58% at start | 58.6% at floorplan, 64.7% routed | `make check-floorplan`, sign-off | closed |
+| Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` | closed |
+| Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` | closed |
+| SLVT share | at most 32% of cells | 15.3% tile, 6.5% top | `make vt-share` | closed |
+| Scan | full scan, chains per domain | 2 tile chains, 9 top chains of at most 8,413 flops | `make scan-sim` | closed |
+| Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` | closed |
+| Power | from the sustained workload | 184.1 mW (each tile 9.92 mW, 4.08 mW of it clock) | sign-off `power` | closed |
+| Static IR drop | 1.6% top, 0.4% tile | top 1.12% VDD, 1.09% VSS; tile 0.22% | sign-off `ir` | closed |
+| DRC, LVS, routing | clean | clean at both levels | sign-off | closed |
+| Mutants | 26 of 30, and 14 of 20 in control | tile 30/30 and 20/20, top 29/30 and 18/20 | sign-off | closed |
+| Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 99.2% | sign-off | closed |
 
 ## RTL freeze
 
@@ -97,7 +100,7 @@ section 5.3.
 
 <!-- acc-ports begin: written by flow/scripts/acc_port_slack.tcl -->
 
-Worst slack of each accumulator-file port in ps, from run tile-route-5 (ports 0 to 3 are the lanes', read port 4 the post unit's):
+Worst slack of each accumulator-file port in ps, from run tile-route-6 (ports 0 to 3 are the lanes', read port 4 the post unit's):
 
 | Port | Setup, SS | Hold, FF | Hold, TT |
 |---|---|---|---|
@@ -115,45 +118,46 @@ Worst slack of each accumulator-file port in ps, from run tile-route-5 (ports 0 
 
 ## Open items
 
-- Top setup: -17.5 ps at SS on 32 endpoints. `op_valid` fans out through an
-  input buffer tree to the enables of the input data registers, and hold
-  repair put buffers on the same path for the port's 0 ps minimum input
-  delay (`signoff/pending`).
-- Top hold: -5.8 ps at FF on 6 scan hops from the pair-information queue into
-  the broadcast input registers, flop to flop (`signoff/pending`). Both
-  timing misses need a buffer ECO with incremental routing, which is not yet
-  scripted. The Vt-swap ECO stage (`eco_vt_swap.tcl`) takes the first path
-  that the search returns rather than the worst, which suits the tile's one
-  clock but not the top's two; sorted by slack on the routed top, its swaps
-  gave incremental worst slacks that jumped by hundreds of picoseconds, so
-  that version is not used.
-- Top register skew: 52.9 ps at SS against 47 ps in the project's clock
-  report (`make clock-report`); TT and FF pass, as do all tile-pin offsets.
-  One SLVT balancing buffer (about 25 ps) is the finest step of the balancing.
-- Flat timing across the levels misses setup by 22.2 ps on the same `op_valid`
-  paths and hold by 9.9 ps at FF on 68 endpoints, mostly `gr_in_data` into
-  the passing bus's first stage, which the top's own run sees at no worse
-  than -5.8 ps.
-- The proof of the chain-input false path fails in `make flat-timing`: with
-  the exception lifted, the tiles' first scan flops are still timed from
-  `scan_in[0..7]`, because case analysis on `scan_en` does not disable the
-  scan input arcs of the library's scan flops. The exception rests on the
-  flop's function (`scan_en` low selects D), which no check of the project
-  yet shows.
-- Top slew: 11 pins over the 320 ps limit at SS, worst 346 ps, on long
-  north-band nets (`signoff/pending`).
-- The top of top-route-3 was placed with the tile views of tile-route-4 and
-  its finished database read back with the tile-route-5 abstract (see the
-  run record); a clean `make signoff` places it with the new views directly
-  and has not been run.
+- Top hold: -0.02 ps at FF on one endpoint, `op_data[40]` into
+  `u_broadcast.input_data[40]` (`signoff/pending`). Every cell on the path is
+  already RVT, so the Vt-swap ECO has nothing left; the flow's extraction, one
+  set for both corners, read the path about 10 ps better than sign-off, so the
+  ECO's 12 ps target for port paths did not cover it. A delay buffer needs the
+  ECO's route mode (below).
+- The ECO's route mode (buffers in and out, drivers sized, the changed nets
+  routed again) is scripted but not used by the flow: on the routed top its
+  detailed route checks the whole die, took 24 and 23 minutes for its first
+  two passes with about 500 violations left, and stopped in its third pass
+  with DRT-1231 on the scan-enable pins of three flops that the ECO had not
+  changed. Both ECO rounds therefore swap Vt flavours only.
+- Tile clock offsets: the ECO's register-tree trim lifts the top's registers
+  (mean 546.6 ps at SS) but leaves the tile branches, so 5 tiles lie more than
+  30 ps before the register mean at SS (worst -43.7 ps, tile 2,3) and one at
+  TT (-30.5 ps) in `make clock-report`. Sign-off's `clocks` check passes; the
+  trim should take the tiles' pins, plus their insertion, as sinks too.
+- Hold buffers at the top: 3,508 after the tree and 1,269 at global route,
+  against 1,232 and 557 in top-route-3. The release run's tree spread the
+  registers over 76.1 ps at SS before the ECO (52.9 ps in top-route-3), and
+  the flow's hold repair worked on that spread; the trim came after it.
+- Flat timing misses hold at FF by up to 12.2 ps on 62 endpoints, all on
+  paths from input ports (`op_data`, `gr_in_data`, `rst_n`). Flat timing takes
+  the mean clock arrival over the tiles' registers too, which moves the
+  ports' reference about 12 ps at FF against the top's own run, beyond the
+  ECO's 12 ps target in the flow's extraction. These need delay buffers,
+  hence the ECO's route mode. Setup at SS and hold at TT pass.
+- The engine has 9% more placed cells than planned (467,051 (16 x 27,374 + 29,067)
+  against about 430,000).
 - The tile's clock balancing added 0.96 mW of clock power a tile, about
   15 mW for the engine.
-- The engine has 8% more placed cells than planned (466,213 against about
-  430,000).
 - The top's timing views do not bound the register latency of `clk`
   (integration notes, section 3.2).
 - Three top mutants survive that no test can catch; the specification's test
   plan gives the reasons.
+- The SDC's comment on the chain-input false path still says that flat
+  timing finds no timed path under `scan_en` = 0; the proof is the structural
+  one of `make flat-timing` described in the specification, section 8.1. The
+  comment is left until the next build, since the SDC is an input of every
+  top stage.
 
 ## Building and testing
 
@@ -175,9 +179,12 @@ threads.
 then its views, then the top), runs `signoff run` in full at each level and
 then the project's own checks: `bumps` (the feed points agree with the grid),
 `reset-sim`, `scan-sim`, `check-floorplan`, `vt-share`, `clock-report`,
-`flat-timing` and `acc-ports`. It fails where any of them fails. On 8 threads
-the tile takes about 1.5 hours and the top about 2.5 hours, most of it
-detailed routing. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
+`flat-timing` (SS setup, TT and FF hold, both modes, and the chain-input
+proof) and `acc-ports`. It fails where any of them fails. In the release run
+on 8 threads the tile took 74 minutes to its views, the top 111 minutes to
+routing (62 of them detailed routing) and 21 minutes for its GDS stage with
+the two ECO rounds; sign-off took about 10 minutes at the tile and
+46 minutes at the top. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
 port table and in the views' manifest; by default they name the commit.
 
 `make views` then writes the hand-off views of both levels into
