@@ -133,7 +133,9 @@ set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[8]}]
 # a tile's scan flops take scan_in only while scan_en is high. In function
 # mode scan_en is held low, but the tiles' timing views can't see that, so
 # the paths from these pins into the tiles are false there. make flat-timing
-# shows on the final netlists that no such path is timed under scan_en = 0.
+# proves it on the final netlists: with this exception lifted, every path
+# from these pins ends at the SI pin of a scan flop whose SE the case
+# analysis holds at 0, and in shift mode every such entry is live.
 # The flow leaves scan_en free; there the pins count at the 10 ns shift clock
 # like scan_en, and their hold check stays at the launching edge.
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] \

@@ -153,11 +153,10 @@ Worst slack of each accumulator-file port in ps, from run tile-route-6 (ports 0 
   (integration notes, section 3.2).
 - Three top mutants survive that no test can catch; the specification's test
   plan gives the reasons.
-- The SDC's comment on the chain-input false path still says that flat
-  timing finds no timed path under `scan_en` = 0; the proof is the structural
-  one of `make flat-timing` described in the specification, section 8.1. The
-  comment is left until the next build, since the SDC is an input of every
-  top stage.
+- The SDC's comment on the chain-input false path was brought in line with
+  the proof after the release run (commit after `a2df728`); since the SDC is
+  an input of every top stage, the next build runs the top again from
+  synthesis.
 
 ## Building and testing
 
