@@ -171,7 +171,7 @@ command:
 `make ci` runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the four-state reset
 simulation, the tile through global placement, `signoff run --early` at both
-levels and the floorplan check. A clean clone of commit `5b79e03` passed it in 25 minutes on 8
+levels and the floorplan check. A clean clone of commit `6bab69f` passed it in 24 minutes on 8
 threads.
 
 `make signoff` builds both levels to GDS from a clean checkout (the tile first,
