@@ -142,10 +142,12 @@ route-top: place-top
 	  $(TOP_FLOW) clean_cts clean_route && \
 	  $(TOP_FLOW) $(TOP_ROUTE_STEPS))
 
-# Fill and a first final report, then two rounds of the routed ECO (clock
-# skew, setup, hold and slew, each read from the report before it), each
-# followed by the final report again, and the GDS. Both rounds only swap Vt
-# flavours and keep the routing. Mode route (buffers in and out, drivers
+# Fill and a first final report, then three rounds of the routed ECO, each
+# read from the report before it and followed by the final report again, and
+# the GDS. The first two trim the clock tree and mend setup, hold and slew.
+# The third leaves the tree, so that the ports' reference, the mean clock
+# arrival, is read on the final tree. Every round only swaps Vt flavours and
+# keeps the routing. Mode route (buffers in and out, drivers
 # sized, changed nets routed again) stays in the script: on the routed top
 # its detailed route took about 25 minutes a pass over the whole die and
 # stopped in its third pass with DRT-1231 on the scan-enable pins of three
@@ -155,10 +157,12 @@ TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl
 gds-top: route-top
 	$(call staged,$(TOP)/stamps/gds, \
 	  $(TOP)/stamps/route flow/scripts/top_final_report.tcl flow/scripts/eco_route.tcl \
-	  $(TILE_RESULTS)/6_final.gds, \
+	  flow/scripts/tile_insertion.tcl $(TILE_RESULTS)/6_final.gds, \
 	  $(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  ECO_MODE=swap $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_1 && $(TOP_FLOW) do-6_report && \
-	  ECO_MODE=swap $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_2 && $(TOP_FLOW) do-6_report do-gds)
+	  ECO_MODE=swap $(TOP_ECO) RUN_LOG_NAME_STEM=6_1_eco_route_2 && $(TOP_FLOW) do-6_report && \
+	  ECO_MODE=swap $(TOP_ECO) ECO_SKEW_CLOCK= RUN_LOG_NAME_STEM=6_1_eco_route_3 && \
+	  $(TOP_FLOW) do-6_report do-gds)
 
 # The bump feed points follow the top's power grid, which is fixed at the
 # floorplan.

@@ -74,13 +74,22 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# The flow repairs hold on input ports 16 ps beyond the budget. Flat timing
+# counts the tiles' registers into the mean arrival and takes an earlier
+# reference, which read these paths 12 ps worse at FF (run top-route-4).
+# Timing views keep the budget itself.
+set input_hold [dict get {flow -16 func 0 shift 0} $mode]
+if {[info exists ::env(WRITE_TIMING_VIEW)]} {
+  set input_hold 0
+}
+
 # North edge: operand input and fetch descriptors
 set north_budget [dict get {flow 380 func 380 shift 4000} $mode]
 set north_inputs  [get_ports {op_data* op_valid fd_ready rst_n}]
 set north_outputs [get_ports {op_ready fd_data* fd_valid}]
 
 set_input_delay  {*}$core_clock -max $north_budget $north_inputs
-set_input_delay  {*}$core_clock -min 0             $north_inputs
+set_input_delay  {*}$core_clock -min $input_hold   $north_inputs
 set_output_delay {*}$core_clock -max $north_budget $north_outputs
 set_output_delay {*}$core_clock -min 0             $north_outputs
 
@@ -88,7 +97,7 @@ set_output_delay {*}$core_clock -min 0             $north_outputs
 set south_budget [dict get {flow 420 func 420 shift 4000} $mode]
 
 set_input_delay  {*}$core_clock -max $south_budget [get_ports dr_ready]
-set_input_delay  {*}$core_clock -min 0             [get_ports dr_ready]
+set_input_delay  {*}$core_clock -min $input_hold   [get_ports dr_ready]
 set_output_delay {*}$core_clock -max $south_budget [get_ports {dr_data* dr_valid}]
 set_output_delay {*}$core_clock -min 0             [get_ports {dr_data* dr_valid}]
 
@@ -96,7 +105,7 @@ set_output_delay {*}$core_clock -min 0             [get_ports {dr_data* dr_valid
 set passing_budget [dict get {flow 470 func 470 shift 4000} $mode]
 
 set_input_delay  {*}$core_clock -max $passing_budget [get_ports gr_in_*]
-set_input_delay  {*}$core_clock -min 0               [get_ports gr_in_*]
+set_input_delay  {*}$core_clock -min $input_hold     [get_ports gr_in_*]
 set_output_delay {*}$core_clock -max $passing_budget [get_ports gr_out_*]
 set_output_delay {*}$core_clock -min 0               [get_ports gr_out_*]
 
@@ -105,7 +114,7 @@ set ring_budget [dict get {flow 2000 func 2000 shift 4000} $mode]
 set ring_inputs [get_ports {ring_in_* ring_rst_n}]
 
 set_input_delay  {*}$ring_clock -max $ring_budget $ring_inputs
-set_input_delay  {*}$ring_clock -min 0            $ring_inputs
+set_input_delay  {*}$ring_clock -min $input_hold  $ring_inputs
 set_output_delay {*}$ring_clock -max $ring_budget [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0            [get_ports ring_out_*]
 
@@ -121,11 +130,11 @@ set core_scan_inputs  [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
 
 set_input_delay  {*}$core_clock -max $scan_budget $core_scan_inputs
-set_input_delay  {*}$core_clock -min 0            $core_scan_inputs
+set_input_delay  {*}$core_clock -min $input_hold  $core_scan_inputs
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0            $core_scan_outputs
 set_input_delay  {*}$ring_clock -max $scan_budget [get_ports {scan_in[8]}]
-set_input_delay  {*}$ring_clock -min 0            [get_ports {scan_in[8]}]
+set_input_delay  {*}$ring_clock -min $input_hold  [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[8]}]
 

@@ -160,34 +160,7 @@ foreach clock [all_clocks] {
 # Hard macros
 # =============================================================================
 
-# A hardened block's view gives its own tree as the earliest and latest
-# register, in min and max clock_tree_path arcs on its clock pin. Their
-# midpoint stands for the mean of its registers.
-proc tree_insertion {library pin_name} {
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-    error "clock_report: no time unit in $library"
-  }
-  set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-  if {![regexp -indices "pin\\s*\\(\\s*\"?$pin_name\"?\\s*\\)\\s*\\\{" $text header]} {
-    error "clock_report: no pin $pin_name in $library"
-  }
-  set body [string range $text [lindex $header 1] end]
-  if {[regexp -indices {\n\s*(pin|bus)\s*\(} $body next]} {
-    set body [string range $body 0 [lindex $next 0]]
-  }
-  set insertion {}
-  foreach side {min max} {
-    set pattern "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\\s*\\(\[^)\]*\\)\\s*\\\{\\s*values\\s*\\(\\s*\"(\[^\"\]+)\""
-    if {![regexp $pattern $body -> value]} {
-      error "clock_report: no ${side}_clock_tree_path arc on $pin_name in $library"
-    }
-    lappend insertion [expr {$value * $scale}]
-  }
-  return $insertion
-}
+source [file join [file dirname [info script]] tile_insertion.tcl]
 
 # Every hard macro must be reached by a clock.
 set clocked {}

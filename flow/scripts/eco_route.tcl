@@ -35,12 +35,11 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # Targets, in ps. The flow's extraction reads setup about 9 ps worse than
-# sign-off's at the top (run top-route-3). Paths from input ports get the
-# hold margin that flat timing needs, since their reference, the mean clock
-# arrival, moves by up to 8 ps once the tiles' registers are counted.
+# sign-off's at the top (run top-route-3). Paths from input ports may get a
+# target of their own, on top of the margin that the flow's SDC gives them.
 set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 4.0}]
 set hold_target  [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET]  ? $::env(ECO_HOLD_TARGET)  : 4.0}]
-set port_hold_target [expr {[env_var_exists_and_non_empty ECO_PORT_HOLD_TARGET] ? $::env(ECO_PORT_HOLD_TARGET) : 12.0}]
+set port_hold_target [expr {[env_var_exists_and_non_empty ECO_PORT_HOLD_TARGET] ? $::env(ECO_PORT_HOLD_TARGET) : 4.0}]
 set slew_target  [expr {[env_var_exists_and_non_empty ECO_SLEW_TARGET]  ? $::env(ECO_SLEW_TARGET)  : 300.0}]
 # Hold slack that a setup repair must leave at the cell it changes.
 set hold_guard   [expr {max($hold_target, $port_hold_target) + 3.0}]
@@ -121,7 +120,7 @@ proc touch_inst {inst} {
 }
 
 set new_insts {}
-set report [dict create skew_swaps 0 hold_swapped 0 slew_swapped 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
+set report [dict create skew_swaps 0 tile_swaps 0 hold_swapped 0 slew_swapped 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
 
 # =============================================================================
 # Clock skew
@@ -131,7 +130,7 @@ set report [dict create skew_swaps 0 hold_swapped 0 slew_swapped 0 setup_removed
 # more than the target below the latest there get a slower Vt on a tree
 # buffer above them, the one nearest the root whose registers all stay below
 # the latest at both corners. The swap keeps the footprint, so the clock wires
-# stand. Buffers above a macro's clock pin stay, so the tiles' offsets hold.
+# stand. Buffers above a macro's clock pin stay here.
 set skew_clock  [expr {[env_var_exists_and_non_empty ECO_SKEW_CLOCK] ? $::env(ECO_SKEW_CLOCK) : ""}]
 set skew_target [expr {[env_var_exists_and_non_empty ECO_SKEW_TARGET] ? $::env(ECO_SKEW_TARGET) : 43.0}]
 # Delay ratios of BUFx24 against its SLVT flavour, from the libraries'
@@ -196,18 +195,83 @@ proc skew_figures {arrivals} {
   return $figures
 }
 
+# A tile's registers lie at its clock pin's arrival plus the midpoint of its
+# view's tree arcs. Lifting the registers leaves the tiles early, so buffers
+# that feed tiles alone then move to a slower Vt until each tile lies within
+# the offset target of the registers' mean.
+source [file join [file dirname [file normalize [info script]]] tile_insertion.tcl]
+set tile_cell   abw_tile
+set tile_target [expr {[env_var_exists_and_non_empty ECO_TILE_OFFSET_TARGET] ? $::env(ECO_TILE_OFFSET_TARGET) : 20.0}]
+
+proc tile_figures {internal mean} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    set offsets [lmap {pin times} $internal {expr {[dict get $times $corner] - [dict get $mean $corner]}}]
+    lappend figures $corner [format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+  return $figures
+}
+
+proc register_mean {arrivals} {
+  set mean [dict create]
+  foreach corner $::env(CORNERS) {
+    set values [lmap {pin times} $arrivals {dict get $times $corner}]
+    dict set mean $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $mean
+}
+
+# Each tile's registers at each corner of the session, in ps.
+proc tile_registers {pin} {
+  set term [sta::sta_to_db_pin $pin]
+  set times [corner_arrivals $pin]
+  set result [dict create]
+  foreach corner $::env(CORNERS) {
+    set library [file join $::env(TILE_VIEW_DIR) ${::tile_cell}_$corner.lib]
+    lassign [tree_insertion $library [[$term getMTerm] getName]] tree_min tree_max
+    dict set result $corner [expr {[dict get $times $corner] + ($tree_min + $tree_max) / 2.0}]
+  }
+  return $result
+}
+
+# Delay of a tree buffer at each corner, in ps.
+proc stage_delays {name} {
+  set output [corner_arrivals [get_pins $name/Y]]
+  set input  [corner_arrivals [get_pins $name/A]]
+  set result [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set result $corner [expr {[dict get $output $corner] - [dict get $input $corner]}]
+  }
+  return $result
+}
+
 set skew_swaps 0
+set tile_swaps 0
 if {$skew_clock ne ""} {
   fresh_timing
   set arrivals [dict create]
   set below [dict create]
   set banned [dict create]
+  set held [dict create]
+  set tile_internal [dict create]
+  set tile_below [dict create]
   foreach pin [all_registers -clock $skew_clock -edge_triggered -clock_pins] {
     set term [sta::sta_to_db_pin $pin]
     set chain [tree_chain $term]
-    if {[[[$term getInst] getMaster] isBlock]} {
+    set master [[$term getInst] getMaster]
+    if {[$master isBlock]} {
       foreach name $chain {
         dict set banned $name 1
+      }
+      if {[$master getName] eq $tile_cell} {
+        dict set tile_internal [get_full_name $pin] [tile_registers $pin]
+        foreach name $chain {
+          dict lappend tile_below $name [get_full_name $pin]
+        }
+      } else {
+        foreach name $chain {
+          dict set held $name 1
+        }
       }
       continue
     }
@@ -217,6 +281,7 @@ if {$skew_clock ne ""} {
     }
   }
   puts "eco_route: $skew_clock registers before, [skew_figures $arrivals]"
+  puts "eco_route: tile offsets before, [tile_figures $tile_internal [register_mean $arrivals]]"
   set corners $::env(CORNERS)
   set latest [dict create]
   foreach corner $corners {
@@ -233,11 +298,7 @@ if {$skew_clock ne ""} {
     if {![string match BUFx*_ASAP7_75t_SL [[$inst getMaster] getName]]} {
       continue
     }
-    dict set stage $name [dict merge {} [corner_arrivals [get_pins $name/Y]]]
-    set input_times [corner_arrivals [get_pins $name/A]]
-    foreach corner $corners {
-      dict set stage $name $corner [expr {[dict get $stage $name $corner] - [dict get $input_times $corner]}]
-    }
+    dict set stage $name [stage_delays $name]
   }
   # Nearest the root first: more registers below.
   set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $stage] {
@@ -274,7 +335,8 @@ if {$skew_clock ne ""} {
       }
       set inst [$block findInst $name]
       set slower [regsub {_SL$} [[$inst getMaster] getName] "_$flavour"]
-      puts [format "eco_route: skew swaps %s to %s over %d registers, %.1f ps at slow"         $name $slower [llength $pins] [dict get $shift slow]]
+      puts [format "eco_route: skew swaps %s to %s over %d registers, %.1f ps at slow" \
+        $name $slower [llength $pins] [dict get $shift slow]]
       $inst swapMaster [$db findMaster $slower]
       incr skew_swaps
       foreach pin $pins {
@@ -285,14 +347,71 @@ if {$skew_clock ne ""} {
       break
     }
   }
+
+  # Tile branches, against the registers' mean as the swaps above left it.
+  set mean [register_mean $arrivals]
+  set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $tile_below] {
+    list $name [llength [dict get $tile_below $name]]
+  }]]
+  foreach item $order {
+    set name [lindex $item 0]
+    set inst [$block findInst $name]
+    if {[dict exists $below $name] || [dict exists $held $name]
+        || ![string match BUFx*_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins [dict get $tile_below $name]
+    set early 0
+    foreach corner $corners {
+      set lowest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $tile_internal $pin $corner}]]
+      if {$lowest < [dict get $mean $corner] - $tile_target} {
+        set early 1
+      }
+    }
+    if {!$early} {
+      continue
+    }
+    set delays [stage_delays $name]
+    foreach {flavour ratios} $slower_flavours {
+      set fits 1
+      set shift [dict create]
+      foreach corner $corners {
+        dict set shift $corner [expr {[dict get $delays $corner] * ([dict get $ratios $corner] - 1.0)}]
+        set highest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $tile_internal $pin $corner}]]
+        if {$highest + [dict get $shift $corner] > [dict get $mean $corner] + $tile_target} {
+          set fits 0
+        }
+      }
+      if {!$fits} {
+        continue
+      }
+      set slower [regsub {_SL$} [[$inst getMaster] getName] "_$flavour"]
+      puts [format "eco_route: tile swaps %s to %s over %d tiles, %.1f ps at slow" \
+        $name $slower [llength $pins] [dict get $shift slow]]
+      $inst swapMaster [$db findMaster $slower]
+      incr tile_swaps
+      foreach pin $pins {
+        foreach corner $corners {
+          dict set tile_internal $pin $corner [expr {[dict get $tile_internal $pin $corner] + [dict get $shift $corner]}]
+        }
+      }
+      break
+    }
+  }
+
   fresh_timing
   set arrivals [dict create]
+  set tile_internal [dict create]
   foreach pin [all_registers -clock $skew_clock -edge_triggered -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![$master isBlock]} {
       dict set arrivals [get_full_name $pin] [corner_arrivals $pin]
+    } elseif {[$master getName] eq $tile_cell} {
+      dict set tile_internal [get_full_name $pin] [tile_registers $pin]
     }
   }
   puts "eco_route: $skew_clock registers after $skew_swaps swaps, [skew_figures $arrivals]"
+  puts "eco_route: tile offsets after $tile_swaps swaps, [tile_figures $tile_internal [register_mean $arrivals]]"
 }
 
 # =============================================================================
@@ -664,9 +783,10 @@ foreach {net_name worst} $over {
 # =============================================================================
 
 dict set report skew_swaps $skew_swaps
+dict set report tile_swaps $tile_swaps
 puts "eco_route: $report"
 if {[dict size $changed_nets] == 0} {
-  if {[dict get $report setup_swapped] == 0 && $skew_swaps == 0
+  if {[dict get $report setup_swapped] == 0 && $skew_swaps == 0 && $tile_swaps == 0
       && [dict get $report hold_swapped] == 0 && [dict get $report slew_swapped] == 0} {
     puts "eco_route: nothing changed, the database stands"
   } else {

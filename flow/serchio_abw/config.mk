@@ -134,15 +134,17 @@ export HOLD_SLACK_MARGIN      = 10
 
 # flow/scripts/eco_route.tcl trims the register tree of clk by Vt swaps
 # until its registers lie within 43 ps at SS (the clock report's limit is
-# 47), then mends setup below +4 ps, hold below +4 ps (+12 ps on paths
-# from input ports, for flat timing) and slew over 300 ps, on the routed
-# database.
-export ECO_SKEW_CLOCK       = clk
-export ECO_SKEW_TARGET      = 43
-export ECO_SETUP_TARGET     = 4
-export ECO_HOLD_TARGET      = 4
-export ECO_PORT_HOLD_TARGET = 12
-export ECO_SLEW_TARGET      = 300
+# 47), lifts early tile branches to within 20 ps of the registers' mean (the
+# limit is 30), then mends setup below +4 ps, hold below +4 ps and slew over
+# 300 ps, on the routed database. Input ports already carry a 16 ps hold
+# margin in the flow's SDC.
+export ECO_SKEW_CLOCK         = clk
+export ECO_SKEW_TARGET        = 43
+export ECO_TILE_OFFSET_TARGET = 20
+export ECO_SETUP_TARGET       = 4
+export ECO_HOLD_TARGET        = 4
+export ECO_PORT_HOLD_TARGET   = 4
+export ECO_SLEW_TARGET        = 300
 
 # =============================================================================
 # Routing and reports
