@@ -253,6 +253,7 @@ if {$skew_clock ne ""} {
   set below [dict create]
   set banned [dict create]
   set held [dict create]
+  set tile_pins [dict create]
   set tile_internal [dict create]
   set tile_below [dict create]
   foreach pin [all_registers -clock $skew_clock -edge_triggered -clock_pins] {
@@ -264,6 +265,7 @@ if {$skew_clock ne ""} {
         dict set banned $name 1
       }
       if {[$master getName] eq $tile_cell} {
+        dict set tile_pins [get_full_name $pin] $pin
         dict set tile_internal [get_full_name $pin] [tile_registers $pin]
         foreach name $chain {
           dict lappend tile_below $name [get_full_name $pin]
@@ -349,54 +351,60 @@ if {$skew_clock ne ""} {
   }
 
   # Tile branches, against the registers' mean as the swaps above left it.
+  # A slower buffer also slows the slew into the next stage, so the shift
+  # counts half again for the upper bound, and the tiles are timed again
+  # after each swap.
   set mean [register_mean $arrivals]
-  set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $tile_below] {
-    list $name [llength [dict get $tile_below $name]]
-  }]]
-  foreach item $order {
-    set name [lindex $item 0]
-    set inst [$block findInst $name]
-    if {[dict exists $below $name] || [dict exists $held $name]
-        || ![string match BUFx*_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-      continue
+  for {set step 0} {$step < 40} {incr step} {
+    fresh_timing
+    set tile_internal [dict create]
+    foreach pin [dict values $tile_pins] {
+      dict set tile_internal [get_full_name $pin] [tile_registers $pin]
     }
-    set pins [dict get $tile_below $name]
-    set early 0
-    foreach corner $corners {
-      set lowest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $tile_internal $pin $corner}]]
-      if {$lowest < [dict get $mean $corner] - $tile_target} {
-        set early 1
-      }
-    }
-    if {!$early} {
-      continue
-    }
-    set delays [stage_delays $name]
-    foreach {flavour ratios} $slower_flavours {
-      set fits 1
-      set shift [dict create]
-      foreach corner $corners {
-        dict set shift $corner [expr {[dict get $delays $corner] * ([dict get $ratios $corner] - 1.0)}]
-        set highest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $tile_internal $pin $corner}]]
-        if {$highest + [dict get $shift $corner] > [dict get $mean $corner] + $tile_target} {
-          set fits 0
-        }
-      }
-      if {!$fits} {
+    set chosen ""
+    set most 0
+    dict for {name pins} $tile_below {
+      set inst [$block findInst $name]
+      if {[dict exists $below $name] || [dict exists $held $name] || [llength $pins] <= $most
+          || ![string match BUFx*_ASAP7_75t_SL [[$inst getMaster] getName]]} {
         continue
       }
-      set slower [regsub {_SL$} [[$inst getMaster] getName] "_$flavour"]
-      puts [format "eco_route: tile swaps %s to %s over %d tiles, %.1f ps at slow" \
-        $name $slower [llength $pins] [dict get $shift slow]]
-      $inst swapMaster [$db findMaster $slower]
-      incr tile_swaps
-      foreach pin $pins {
-        foreach corner $corners {
-          dict set tile_internal $pin $corner [expr {[dict get $tile_internal $pin $corner] + [dict get $shift $corner]}]
+      set early 0
+      foreach corner $corners {
+        set lowest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $tile_internal $pin $corner}]]
+        if {$lowest < [dict get $mean $corner] - $tile_target} {
+          set early 1
         }
       }
+      if {!$early} {
+        continue
+      }
+      set delays [stage_delays $name]
+      foreach {flavour ratios} $slower_flavours {
+        set fits 1
+        foreach corner $corners {
+          set shift [expr {1.5 * [dict get $delays $corner] * ([dict get $ratios $corner] - 1.0)}]
+          set highest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $tile_internal $pin $corner}]]
+          if {$highest + $shift > [dict get $mean $corner] + $tile_target} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          set chosen [list $name $flavour [llength $pins]]
+          set most [llength $pins]
+          break
+        }
+      }
+    }
+    if {$chosen eq ""} {
       break
     }
+    lassign $chosen name flavour count
+    set inst [$block findInst $name]
+    set slower [regsub {_SL$} [[$inst getMaster] getName] "_$flavour"]
+    puts "eco_route: tile swaps $name to $slower over $count tiles"
+    $inst swapMaster [$db findMaster $slower]
+    incr tile_swaps
   }
 
   fresh_timing
