@@ -48,6 +48,7 @@ VIEW_FILES = \
   $(call signoff_files,serchio_abw,$(TOP_SIGNOFF))
 
 VIEW_COMMITTED = flow/views.mk flow/scripts/top_views.tcl flow/scripts/tile_views.tcl \
+                 flow/scripts/tile_insertion.tcl \
                  flow/scripts/views_manifest.py flow/constraints/abw_tile.sdc \
                  flow/constraints/serchio_abw.sdc
 

@@ -4,8 +4,12 @@
 
 # A hardened block's view gives its own tree as the earliest and latest
 # register, in min and max clock_tree_path arcs on its clock pin. Their
-# midpoint stands for the mean of its registers. Returns {min max} in ps.
-proc tree_insertion {library pin_name} {
+# midpoint stands for the mean of its registers. Returns {min max} in ps,
+# of the rising edge unless the fall is asked for.
+proc tree_insertion {library pin_name {edge rise}} {
+  if {$edge ni {rise fall}} {
+    error "tree_insertion: edge $edge is not rise or fall"
+  }
   set channel [open $library]
   set text [read $channel]
   close $channel
@@ -22,11 +26,11 @@ proc tree_insertion {library pin_name} {
   }
   set insertion {}
   foreach side {min max} {
-    set pattern "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\\s*\\(\[^)\]*\\)\\s*\\\{\\s*values\\s*\\(\\s*\"(\[^\"\]+)\""
-    if {![regexp $pattern $body -> value]} {
+    set pattern "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\\s*\\(\[^)\]*\\)\\s*\\\{\\s*values\\s*\\(\\s*\"(\[^\"\]+)\"\\s*\\)\\s*;\\s*\\\}\\s*cell_fall\\s*\\(\[^)\]*\\)\\s*\\\{\\s*values\\s*\\(\\s*\"(\[^\"\]+)\""
+    if {![regexp $pattern $body -> rise fall]} {
       error "tree_insertion: no ${side}_clock_tree_path arc on $pin_name in $library"
     }
-    lappend insertion [expr {$value * $scale}]
+    lappend insertion [expr {[set $edge] * $scale}]
   }
   return $insertion
 }
