@@ -40,6 +40,10 @@ set block [ord::get_db_block]
 set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 4.0}]
 set hold_target  [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET]  ? $::env(ECO_HOLD_TARGET)  : 4.0}]
 set port_hold_target [expr {[env_var_exists_and_non_empty ECO_PORT_HOLD_TARGET] ? $::env(ECO_PORT_HOLD_TARGET) : 4.0}]
+# Flat timing counts the tiles' registers into the ports' reference and read
+# setup from input ports 4.4 ps worse at SS than the top's sign-off (run
+# top-route-5), so those paths get 10 ps.
+set port_setup_target [expr {[env_var_exists_and_non_empty ECO_PORT_SETUP_TARGET] ? $::env(ECO_PORT_SETUP_TARGET) : 10.0}]
 set slew_target  [expr {[env_var_exists_and_non_empty ECO_SLEW_TARGET]  ? $::env(ECO_SLEW_TARGET)  : 300.0}]
 # Hold slack that a setup repair must leave at the cell it changes.
 set hold_guard   [expr {max($hold_target, $port_hold_target) + 3.0}]
@@ -430,31 +434,51 @@ fresh_timing
 puts [format "eco_route: setup before %.1f ps, hold before %.1f ps" \
   [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
 
+# Endpoint, slack, whether an input port launches it, and the data-path
+# cells of each path. Path objects do not survive a further timing query, so
+# each query's paths are read at once.
+proc setup_ends {paths} {
+  set ends {}
+  foreach path $paths {
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [[get_property $path startpoint] is_top_level_port] [path_cells $path]
+  }
+  return $ends
+}
+
 set removals {}
 set tried [dict create]
 for {set round 0} {$round < 12} {incr round} {
-  set paths [failing_paths max $setup_target 500]
-  if {[llength $paths] == 0} {
+  # Paths from input ports are asked for apart, so that the many internal
+  # paths within their target do not crowd them out.
+  set path_data {}
+  set seen [dict create]
+  set worst ""
+  set found [setup_ends [failing_paths max $setup_target 500]]
+  lappend found {*}[setup_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+    -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max $port_setup_target]]
+  foreach {endpoint slack from_port cells} $found {
+    set target [expr {$from_port ? $port_setup_target : $setup_target}]
+    if {[dict exists $seen $endpoint] || $slack >= $target} {
+      continue
+    }
+    dict set seen $endpoint 1
+    lappend path_data $slack $target $cells
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  if {[llength $path_data] == 0} {
     break
   }
-  puts [format "eco_route: setup round %d, %d endpoints below %.1f ps, worst %.1f ps" \
-    $round [llength $paths] $setup_target [get_property [lindex $paths 0] slack]]
-  # Collect the moves of every failing path before any of them changes the
-  # timing, since a change invalidates the path objects.
-  # Path objects do not survive a further timing query, so their cells are
-  # read first.
-  set path_data {}
-  foreach path $paths {
-    lappend path_data [get_property $path slack] [path_cells $path]
-  }
+  puts [format "eco_route: setup round %d, %d endpoints below their target, worst %.1f ps" \
+    $round [expr {[llength $path_data] / 3}] $worst]
   # Each path takes moves, largest expected gain first, until they cover
   # its shortfall with a fifth to spare; a move that another path took
   # counts for this one too. A removed buffer gains its delay, an SLVT
   # swap about a fifth of it.
   set moves {}
   set chosen [dict create]
-  foreach {slack cells} $path_data {
-    set need [expr {1.2 * ($setup_target - $slack)}]
+  foreach {slack target cells} $path_data {
+    set need [expr {1.2 * ($target - $slack)}]
     set options {}
     foreach {inst_name delay} $cells {
       if {[dict exists $chosen $inst_name]} {
@@ -550,13 +574,12 @@ proc hold_ends {} {
   foreach path $paths {
     set pin [get_property $path endpoint]
     set start [get_property $path startpoint]
-    set target [expr {[get_cells -quiet -of_objects $start] eq "" ? $::port_hold_target : $::hold_target}]
+    set target [expr {[$start is_top_level_port] ? $::port_hold_target : $::hold_target}]
     set slack [get_property $path slack]
-    if {[get_cells -quiet -of_objects $pin] ne "" && $slack < $target} {
+    if {![$pin is_top_level_port] && $slack < $target} {
       set cells [path_cells $path]
-      set launch [get_cells -quiet -of_objects $start]
-      if {$launch ne ""} {
-        set cells [linsert $cells 0 [get_full_name $launch] 0.0]
+      if {![$start is_top_level_port]} {
+        set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $start]] 0.0]
       }
       lappend ends [get_full_name $pin] [expr {$slack - $target}] $cells
     }
@@ -631,9 +654,9 @@ for {set round 0} {$round < 4 && $eco_mode eq "route"} {incr round} {
   foreach path $paths {
     set pin [get_property $path endpoint]
     set start [get_property $path startpoint]
-    set target [expr {[get_cells -quiet -of_objects $start] eq "" ? $port_hold_target : $hold_target}]
+    set target [expr {[$start is_top_level_port] ? $port_hold_target : $hold_target}]
     set slack [get_property $path slack]
-    if {[get_cells -quiet -of_objects $pin] ne "" && $slack < $target} {
+    if {![$pin is_top_level_port] && $slack < $target} {
       lappend ends [get_full_name $pin] [expr {$slack - $target}]
     }
   }
