@@ -19,7 +19,7 @@ are handed off.
 each file, the database or sign-off output it was copied or written from, the
 run, the sign-off verdict, the commit and the sha256. The target fails when a
 database is not the one that a sign-off run judged. The runs must be named,
-for example ``make views TILE_RUN=tile-route-6 TOP_RUN=top-route-4``. The
+for example ``make views TILE_RUN=tile-route-6 TOP_RUN=top-route-5``. The
 files of each level are listed in the following table.
 
 ============================  ===============================================================
@@ -87,7 +87,7 @@ Port          ``func``              ``shift``    Pin (SS)    Pin (FF)
 ``ring_clk``  5 ns (200 MHz)        10 ns        10.37 fF    11.36 fF
 ============  ====================  ===========  ==========  ============
 
-The pin capacitances come from the top's timing views of run top-route-4.
+The pin capacitances come from the top's timing views of run top-route-5.
 Both clock pins were timed with a ``BUFx4_ASAP7_75t_L`` driver with a
 transition of 0, and the clock-pin slew limit of sign-off is 60 ps at TT.
 
@@ -99,32 +99,34 @@ so the chip's tree must reach ``clk`` earlier than the chip registers on the
 other end of each port by the macro's mean insertion delay, and ``ring_clk``
 earlier than the ring's registers by its own. Any difference between the two
 ends counts against the budgets of section 2. The register latencies of run
-top-route-4, the release run (``make clock-report``, ``func``, the flow's
+top-route-5, the release run (``make clock-report``, ``func``, the flow's
 final parasitics), are given in the following table.
 
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``clk``       SS      521.9     546.6      564.7     42.8
-``clk``       TT      417.4     432.3      453.9     36.5
-``clk``       FF      356.1     372.1      399.5     43.4
-``ring_clk``  SS      136.4     139.2      142.2     5.8
-``ring_clk``  TT      104.5     107.8      111.4     7.0
-``ring_clk``  FF      87.9      91.6       95.9      8.1
+``clk``       SS      529.7     553.6      571.3     41.5
+``clk``       TT      421.9     436.8      458.1     36.2
+``clk``       FF      359.8     375.1      405.3     45.5
+``ring_clk``  SS      136.3     138.9      141.5     5.2
+``ring_clk``  TT      104.4     107.5      110.8     6.4
+``ring_clk``  FF      87.7      91.4       95.2      7.5
 ============  ======  ========  =========  ========  =========
 
-The top's timing views of run top-route-4 (``make views``) carry the
-clock-tree arcs given in the following table (the smallest and largest of
-their rise values). They do not bound the register latencies above, and the
-difference is open (section 9). A chip timed with the views alone must take
-the insertion delay from the table above until it is resolved.
+The top's timing views of run top-route-5 (``make views``) carry the
+clock-tree arcs given in the following table, rise values. Each is the
+earliest or latest register latency of its clock without a driver on the
+clock port, the tiles' registers counted at their clock pin plus their own
+view's tree arcs, so the arcs reach below and above the top's own registers
+in the table above. The clock report's figures include the port's
+``BUFx4_ASAP7_75t_L`` driver.
 
 ======  ===========================  ===========================
 Corner  ``clk`` rise, min/max (ps)   ``ring_clk`` rise, min/max
 ======  ===========================  ===========================
-SS      313.7 / 369.6                113.1 / 123.7
-TT      297.3 / 444.5                90.0 / 100.7
-FF      261.2 / 395.7                78.0 / 89.4
+SS      487.8 / 565.6                116.0 / 120.7
+TT      388.3 / 451.2                92.1 / 98.1
+FF      331.4 / 395.0                79.7 / 87.0
 ======  ===========================  ===========================
 
 4 Reset
@@ -158,7 +160,7 @@ the register back. The passing bus has no reset and is stopped by neither.
 
 The macro has 9 full-scan chains on its west edge. The chains of rows 0 to 7
 pass through the four tiles of one column, north to south, entering the first
-tile straight from their input pins. The lengths of run top-route-4 (tiles of
+tile straight from their input pins. The lengths of run top-route-5 (tiles of
 tile-route-6), which ``make scan-sim`` shifted through, are given in the
 following table.
 
@@ -220,7 +222,7 @@ following table.
 ==================  =========  ====================================  ===================
 Part                Share      Measured                              Run
 ==================  =========  ====================================  ===================
-top, bumps to tile  1.6%       1.12% on VDD, 1.09% on VSS            top-route-4
+top, bumps to tile  1.6%       1.11% on VDD, 1.09% on VSS            top-route-5
 supply pins
 tile                0.4%       0.22%                                 tile-route-6
 ==================  =========  ====================================  ===================
@@ -231,57 +233,44 @@ The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of t
 8 Release figures
 =================
 
-Release 1.0 is the release run recorded in the run record (tile-route-6 and
-top-route-4, built from a clean clone with the flow files of commit
-``4231a8f``). The tile signed off; the top is SIGNOFF OPEN on one hold
-endpoint (section 9). Its figures are given in the following table.
+Release 1.1 is the release run recorded in the run record (tile-route-6 and
+top-route-5, with the flow files of commit ``fc6cac9``). Both levels signed
+off. Its figures are given in the following table.
 
 ================================  ===========================================  ==================================
 Figure                            Value                                        Run
 ================================  ===========================================  ==================================
 Sign-off verdict, tile            PASS                                         tile-route-6
-Sign-off verdict, top             OPEN (slack, one endpoint)                   top-route-4
+Sign-off verdict, top             PASS                                         top-route-5
 Setup WNS, tile, func SS          +4.0 ps                                      tile-route-6, sign-off
 Hold WNS, tile, FF                +6.5 ps                                      tile-route-6, sign-off
-Setup WNS, top, func SS           +18.6 ps                                     top-route-4, sign-off
-Hold WNS, top, FF                 -0.02 ps (1 endpoint)                        top-route-4, sign-off
-Hold WNS, top, TT                 +11.4 ps                                     top-route-4, sign-off
-Flat timing                       setup +4.0 ps; hold +2.5 ps TT, -12.2 ps FF  top-route-4, ``make flat-timing``
-Register skew, top                42.8 ps SS, 36.5 ps TT, 43.4 ps FF           top-route-4, ``make clock-report``
+Setup WNS, top, func SS           +2.5 ps                                      top-route-5, sign-off
+Hold WNS, top, FF                 +3.7 ps                                      top-route-5, sign-off
+Hold WNS, top, TT                 +8.1 ps                                      top-route-5, sign-off
+Flat timing                       setup -1.9 ps SS; hold +8.1 TT, +3.7 ps FF   top-route-5, ``make flat-timing``
+Register skew, top                41.5 ps SS, 36.2 ps TT, 45.5 ps FF           top-route-5, ``make clock-report``
+Tile clock offsets                -18.9 to +16.2 ps at SS, TT and FF           top-route-5, ``make clock-report``
 Accumulator-file ports            worst +41.0 ps setup, +44.8 ps hold          tile-route-6, ``make acc-ports``
-Power, workload                   184.1 mW                                     top-route-4, sign-off
+Power, workload                   184.4 mW                                     top-route-5, sign-off
 Power, tile alone                 9.92 mW                                      tile-route-6, sign-off
-Static IR drop                    1.12% VDD, 1.09% VSS; tile 0.22%             top-route-4, tile-route-6
-DRC                               clean at both levels                         tile-route-6, top-route-4
-Placed cells                      467,051 (16 x 27,374 + 29,067)               tile-route-6, top-route-4
-Die                               384.48 x 380.70 um                           top-route-4, sign-off
-Wire length, top                  677,204 um                                   top-route-4, sign-off
-Pair rate, passing latency        272 cycles, 2 cycles                         top-route-4, bench
+Static IR drop                    1.11% VDD, 1.09% VSS; tile 0.22%             top-route-5, tile-route-6
+DRC                               clean at both levels                         tile-route-6, top-route-5
+Placed cells                      467,929 (16 x 27,374 + 29,945)               tile-route-6, top-route-5
+Die                               384.48 x 380.70 um                           top-route-5, sign-off
+Wire length, top                  680,612 um                                   top-route-5, sign-off
+Pair rate, passing latency        272 cycles, 2 cycles                         top-route-5, bench
 ================================  ===========================================  ==================================
 
 9 Open items
 ============
 
-The top (run top-route-4) is open on one sign-off item, listed in the
-pending list:
+Both levels sign off. Beyond sign-off:
 
-- Hold of -0.02 ps at FF on one endpoint, ``op_data[40]`` into the
-  broadcast unit's input data register. Every cell of the path is RVT
-  already; a delay buffer needs the ECO's route mode, which the flow does
-  not use (its detailed route over the whole die stopped with DRT-1231).
-
-Beyond sign-off:
-
-- Flat timing misses hold at FF by up to 12.2 ps on 62 endpoints, all on
-  paths from input ports (``op_data``, ``gr_in_data``, ``rst_n``); setup at
-  SS and hold at TT pass, as does the chain-input proof. A chip that times
-  the macro flat sees these ports about 12 ps tighter at FF than the top's
-  own run, so it should hold the minimum input delays at FF above 12 ps until
-  they are closed.
-- The tiles' clock pins lie up to 43.7 ps before the top's register mean at
-  SS (5 tiles beyond the project's 30 ps) and 30.5 ps at TT, after the ECO's
-  register-tree trim; sign-off's ``clocks`` check passes.
-- The top's timing views do not bound the register latency of ``clk``
-  (section 3.2).
+- Flat timing misses setup at SS by up to 1.9 ps on 5 endpoints, all on
+  paths from the input ports ``op_valid`` and ``fd_ready``; hold at TT and FF
+  and the chain-input proof pass. A chip that times the macro flat sees these
+  inputs about 4.4 ps tighter at SS than the top's own run (+2.5 ps), and
+  should keep their maximum input delay 2 ps under the budget of section 2
+  until they are closed.
 - The timing views of both levels are written from the flow's constraints,
   which keep every scan arc, rather than from ``func`` or ``shift``.

@@ -1078,35 +1078,46 @@ groups get a buffer for each far group. The SRAM's clock leads the
 registers that write it by about 120 ps at SS, so that its 50 ps input hold
 needs no buffers, as review finding B4 requires.
 
-The register latency that results is about 547 ps at SS in run
-top-route-4, after the ECO's trim below (491 ps in top-route-3), with the
-tile branch and the latest register leaves setting it.
+The register latency that results is about 554 ps at SS in run
+top-route-5, after the ECO's trim below, with the tile branch and the latest
+register leaves setting it.
 
 The balancing pass works from placement estimates, and the routed tree
-spreads further: 76.1 ps of register skew at SS and 63.8 ps at FF in run
-top-route-4 before its ECO. The routed ECO stage
-(``flow/scripts/eco_route.tcl``, run twice after the first final report,
-each round on the parasitics of the report before it) therefore starts with
-a trim of the register tree: where registers of ``clk`` arrive more than
-43 ps before the latest at either corner of the session, the tree buffer
-nearest the root above them whose registers all stay below the latest at
-both corners moves from SLVT to LVT or RVT. Buffers above a tile's or the
-SRAM's clock pin are left alone. In top-route-4 the two rounds moved 48
-buffers and left 42.8 ps at SS, 36.5 ps at TT and 43.4 ps at FF; the tiles'
-clock pins, which the trim does not move, then lie up to 43.7 ps before the
-register mean at SS.
+spreads further: 81.9 ps of register skew at SS and 70.8 ps at FF in run
+top-route-5 before its ECO. The routed ECO stage
+(``flow/scripts/eco_route.tcl``, run three times after the first final
+report, each round on the parasitics of the report before it) therefore
+starts with a trim of the register tree: where registers of ``clk`` arrive
+more than 43 ps before the latest at either corner of the session, the tree
+buffer nearest the root above them whose registers all stay below the
+latest at both corners moves from SLVT to LVT or RVT. Lifting the registers
+leaves the tiles early, so buffers that feed tiles alone then move to a
+slower Vt, one at a time and timed again after each swap, until each tile's
+registers (its clock pin plus the midpoint of its view's tree arcs) lie
+within 20 ps of the register mean at both corners. Buffers above the SRAM's
+clock pin are left alone. In top-route-5 the first two rounds moved 59
+register-tree and 8 tile-branch buffers and left the registers within
+41.5 ps at SS and 45.5 ps at FF, and the tiles within -18.3 to +16.2 ps of
+the mean at SS. The third round leaves the tree, so that the ports'
+reference, the mean clock arrival, is read on the final tree.
 
 The same rounds mend the last setup, hold and slew misses, in the flow by
 threshold-voltage swaps only, which keep every footprint and wire: cells of
-a failing setup path move to SLVT where their hold slack allows; cells of a
-failing hold path and its launching flop move to a slower Vt where their
-setup slack allows, until each hold endpoint is at +4 ps at FF (+12 ps on
-paths from input ports, whose reference moves by up to 8 ps in flat timing);
-the driver of a net over 300 ps of slew moves to SLVT. The script's route
-mode can also take hold buffers out of setup paths, put delay buffers in and
-size drivers up, and then routes the changed nets again; its detailed route
-on the routed top checks the whole die (about 25 minutes a pass) and
-stopped with DRT-1231, so the flow does not use it.
+a failing setup path move to SLVT where their hold slack allows, until each
+endpoint is at +4 ps at SS (+10 ps on paths from input ports, which flat
+timing reads about 4.4 ps worse; this target came after run top-route-5);
+cells of a failing hold path and its launching flop move to a slower Vt
+where their setup slack allows, until each hold endpoint is at +4 ps at FF;
+the driver
+of a net over 300 ps of slew moves to SLVT. Input ports carry a 16 ps hold
+margin in the flow's SDC (a minimum input delay of -16 ps, 0 in sign-off's
+modes and in the timing views), because flat timing counts the tiles'
+registers into the mean clock arrival and reads these paths up to 12 ps
+worse at FF than the top's own timing. The script's route mode can also take
+hold buffers out of setup paths, put delay buffers in and size drivers up,
+and then routes the changed nets again; its detailed route on the routed top
+checks the whole die (about 25 minutes a pass) and stopped with DRT-1231, so
+the flow does not use it.
 
 10 Verification
 ===============

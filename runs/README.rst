@@ -35,6 +35,8 @@ top-route-3        sign-off      -17.5   -230.8   -5.8    0         0      28,22
 tile-route-6       sign-off      4.0     0.0      6.5     0         0      27,374  4,020
 top-route-4        detail route  -28.4   -1,057   \-      0         0      \-      \-
 top-route-4        ECO sign-off  18.6    0.0      -0.02   0         0      29,067  4,757
+top-route-5        detail route  -22.6   \-       \-      0         0      \-      \-
+top-route-5        ECO sign-off  2.5     0.0      3.7     0         0      29,945  4,821
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
@@ -47,8 +49,10 @@ for the tile, at FF for the top), and the top's DRC column counts the kit
 deck's markers. top-route-1 used provisional tile views and was not run
 through drc. tile-route-6 and top-route-4 are the release run, built from a
 clean clone (`release-1.0 <release-1.0.rst>`_); the WNS and TNS of
-top-route-4 at detailed route are the flow's own final report before the
-ECO.
+top-route-4 and top-route-5 at detailed route are the flow's own final
+report before the ECO. top-route-5 rebuilt the top from synthesis in the same
+clone, with the tile's stages of tile-route-6 standing
+(`release-1.1 <release-1.1.rst>`_).
 
 2 Records
 =========
@@ -68,3 +72,4 @@ The records below give the cause and the fix of each decision.
 - `tile-route-5 <tile-route-5.rst>`_
 - `top-route-3 <top-route-3.rst>`_
 - `release-1.0 (tile-route-6, top-route-4) <release-1.0.rst>`_
+- `release-1.1 (tile-route-6, top-route-5) <release-1.1.rst>`_

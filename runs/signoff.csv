@@ -13,16 +13,16 @@ abw_tile,timed_endpoints,15668
 abw_tile,wire_length_um,142554
 serchio_abw,bench_cycles_per_pair,272
 serchio_abw,bench_gr_latency_cycles,2
-serchio_abw,cell_area_um2,4756.77
+serchio_abw,cell_area_um2,4820.92
 serchio_abw,core_area_um2,143085
 serchio_abw,die_area_um2,146372
 serchio_abw,excepted_endpoints,324
 serchio_abw,exceptions,7
-serchio_abw,hold_slack_ns,-2.4e-05
+serchio_abw,hold_slack_ns,0.003733
 serchio_abw,max_delays_ns,0.941
 serchio_abw,period_ns,0.941
-serchio_abw,power_mw,184.127
-serchio_abw,setup_slack_ns,0.018625
+serchio_abw,power_mw,184.367
+serchio_abw,setup_slack_ns,0.002487
 serchio_abw,synth_cells,17726
 serchio_abw,timed_endpoints,34888
-serchio_abw,wire_length_um,677204
+serchio_abw,wire_length_um,680612

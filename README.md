@@ -10,10 +10,10 @@ pairs that share a sequence and are not wholly above the causal diagonal. The
 engine is hardened in ASAP7 at 941 ps (1.0625 GHz) at SS as 16 copies of one
 macro-free tile (`abw_tile`) under a top level (`serchio_abw`).
 
-![Top level after routing, run top-route-4](doc/top_layout.png)
+![Top level after routing, run top-route-5](doc/top_layout.png)
 
 The picture shows M5 and M7 of `serchio_abw` after detailed routing (run
-top-route-4): the 4 x 4 tile array, whose M5 shows in purple, and the column
+top-route-5): the 4 x 4 tile array, whose M5 shows in purple, and the column
 buses on M7 (olive) that run from the north band down over tile rows 0 to 2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
@@ -22,52 +22,59 @@ review is [doc/design_review.rst](doc/design_review.rst) and the integration
 guide is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/README.rst).
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is the release run recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst): both levels built from a clean
-clone with an empty build folder, on 8 threads, from the flow files of commit
-`4231a8f` (the tile's from `aea5dc8`, whose tile flow files are the same),
-then `signoff run` in full at each level in both modes and the project's own
-checks.
+Release 1.1 is the release run recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst): the top rebuilt from
+synthesis in the clone of release 1.0 on 8 threads, from the flow files of
+commit `fc6cac9`, the tile's unchanged stages of release 1.0 standing, then
+`make signoff` at both levels in both modes with the project's own checks.
 
 - `abw_tile` (run tile-route-6): **SIGNOFF PASS**, inside the frozen outline.
-  The run reproduced tile-route-5 byte for byte in its abstract and timing
-  views.
-- `serchio_abw` (run top-route-4): SIGNOFF OPEN. 27 checks pass, among them drc, lvs, ir, electrical, clocks, equiv, gatesim, mutants and levels; `slack` is open on one hold endpoint at FF, short by 0.02 ps, which `signoff/pending` lists. Setup is +18.6 ps at SS.
-- Project checks: `bumps`, `reset-sim`, `scan-sim`, `check-floorplan` and `vt-share` pass. `clock-report` passes register skew at every corner and fails the tiles' clock offsets (5 tiles at SS, 1 at TT). `flat-timing` passes setup at SS, hold at TT and the chain-input proof, and fails hold at FF on 62 endpoints from input ports (worst -12.2 ps). `acc-ports` passes.
+- `serchio_abw` (run top-route-5): **SIGNOFF PASS**, 28 checks, inside the
+  frozen outline. Setup is +2.5 ps at SS, hold +3.7 ps at FF.
+- Project checks: `bumps`, `reset-sim`, `scan-sim`, `check-floorplan`,
+  `vt-share`, `clock-report` and `acc-ports` pass. `flat-timing` passes hold
+  at TT and FF in both modes and the chain-input proof, and misses setup at SS
+  by up to 1.9 ps on 5 endpoints from input ports, so `make signoff` fails on
+  that one target.
+
+The flow has changed since the release run: the ECO now tells input-port
+paths apart by the pin's port flag (the earlier test never found one) and
+gives port setup paths a 10 ps target (commit `2c56317`). That change has
+been run on a copy of top-route-5's database only, not in a recorded build.
 
 ## Targets and results
 
 The following table sets each target of the specification against the
-figure of the release run (tile-route-6 and top-route-4, inputs of commit
-`4231a8f`) and the check that gave it. Timing is sign-off's, at SS for setup,
+figure of the release run (tile-route-6 and top-route-5, inputs of commit
+`fc6cac9`) and the check that gave it. Timing is sign-off's, at SS for setup,
 with 5% derates and 28 ps of uncertainty.
 
 | Target | Specification | Measured | Check | Result |
 |---|---|---|---|---|
 | Core clock, tile | 941 ps | setup +4.0 ps, hold +6.5 ps at FF | sign-off `slack` | closed |
-| Core clock, top | 941 ps | setup +18.6 ps; hold -0.02 ps at FF on 1 of 16,919 endpoints (`op_data[40]`) | sign-off `slack` | open |
-| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +2.5 ps at TT and -12.2 ps at FF on 62 endpoints, all from input ports (`op_data`, `gr_in_data`, `rst_n`) | `make flat-timing` | open |
+| Core clock, top | 941 ps | setup +2.5 ps; hold +3.7 ps at FF, +8.1 ps at TT | sign-off `slack` | closed |
+| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | hold +8.1 ps at TT, +3.7 ps at FF; setup -1.9 ps at SS on 5 endpoints, all from input ports (`op_valid`, `fd_ready`) | `make flat-timing` | open |
 | Chain-input false path | proven | every path from `scan_in[0..7]` ends at a scan input held by SE = 0 in `func` (8 of 8), all live in `shift` | `make flat-timing` | closed |
 | Accumulator-file ports | single-cycle, no exceptions | worst +41.0 ps setup, +44.8 ps hold, no exception on the file | `make acc-ports` | closed |
-| Register skew | 5% of the period (47 ps) | tile 30.2 ps; top 42.8 ps at SS, 36.5 ps at TT, 43.4 ps at FF | `make clock-report` | closed |
-| Tile clock offset | within 30 ps of the top's register mean | 11 of 16 tiles within; worst -43.7 ps at SS (tile 2,3), -30.5 ps at TT | `make clock-report` | open |
-| Clock-pin slew | 60 ps at TT | tile 21 ps, top 28 ps | sign-off `clocks` | closed |
+| Register skew | 5% of the period (47 ps) | tile 30.2 ps; top 41.5 ps at SS, 36.2 ps at TT, 45.5 ps at FF | `make clock-report` | closed |
+| Tile clock offset | within 30 ps of the top's register mean | every tile within -18.9 to +16.2 ps at SS, TT and FF | `make clock-report` | closed |
+| Clock-pin slew | 60 ps at TT | tile 21 ps, top 29 ps | sign-off `clocks` | closed |
 | Slew | 320 ps at SS | no pin over the limit at either level | sign-off `electrical` | closed |
 | Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` | closed |
 | Passing-bus latency | exactly 2 cycles | 2 cycles in every run, RTL and gatesim | top bench | closed |
-| Engine size | about 430,000 placed cells | 467,051 (16 x 27,374 + 29,067) | sign-off | over by 9% |
-| Hold buffers | few, none padded | tile 654 + 152, top 3,508 + 1,269 (tree + global route) | flow logs | see open items |
+| Engine size | about 430,000 placed cells | 467,929 (16 x 27,374 + 29,945) | sign-off | over by 9% |
+| Hold buffers | few, none padded | tile 654 + 152, top 2,279 + 1,364 (tree + global route) | flow logs | see open items |
 | Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-6 | closed |
 | Tile utilization | 58% at start | 58.6% at floorplan, 64.7% routed | `make check-floorplan`, sign-off | closed |
 | Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` | closed |
 | Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` | closed |
-| SLVT share | at most 32% of cells | 15.3% tile, 6.5% top | `make vt-share` | closed |
+| SLVT share | at most 32% of cells | 15.3% tile, 6.7% top | `make vt-share` | closed |
 | Scan | full scan, chains per domain | 2 tile chains, 9 top chains of at most 8,413 flops | `make scan-sim` | closed |
 | Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` | closed |
-| Power | from the sustained workload | 184.1 mW (each tile 9.92 mW, 4.08 mW of it clock) | sign-off `power` | closed |
-| Static IR drop | 1.6% top, 0.4% tile | top 1.12% VDD, 1.09% VSS; tile 0.22% | sign-off `ir` | closed |
+| Power | from the sustained workload | 184.4 mW (each tile 9.92 mW, 4.08 mW of it clock) | sign-off `power` | closed |
+| Static IR drop | 1.6% top, 0.4% tile | top 1.11% VDD, 1.09% VSS; tile 0.22% | sign-off `ir` | closed |
 | DRC, LVS, routing | clean | clean at both levels | sign-off | closed |
 | Mutants | 26 of 30, and 14 of 20 in control | tile 30/30 and 20/20, top 29/30 and 18/20 | sign-off | closed |
 | Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 99.2% | sign-off | closed |
@@ -118,45 +125,34 @@ Worst slack of each accumulator-file port in ps, from run tile-route-6 (ports 0 
 
 ## Open items
 
-- Top hold: -0.02 ps at FF on one endpoint, `op_data[40]` into
-  `u_broadcast.input_data[40]` (`signoff/pending`). Every cell on the path is
-  already RVT, so the Vt-swap ECO has nothing left; the flow's extraction, one
-  set for both corners, read the path about 10 ps better than sign-off, so the
-  ECO's 12 ps target for port paths did not cover it. A delay buffer needs the
-  ECO's route mode (below).
+- Flat timing misses setup at SS by up to 1.9 ps on 5 endpoints, all on
+  paths from input ports (`op_valid` into `u_broadcast.input_data`, `fd_ready`
+  into the scheduler's pair count). Flat timing counts the tiles' registers
+  into the mean clock arrival, which moves the ports' reference about 4.4 ps
+  later at SS than in the top's own sign-off (+2.5 ps there). The ECO now
+  gives port setup paths a 10 ps target (commit `2c56317`); on a copy of
+  top-route-5's database a fourth round left one endpoint at -0.8 ps in flat
+  timing (`fd_ready`, whose three hold buffers had no hold slack to give).
+  The next build also needs the setup side of the flow's port margin, as the
+  hold side has.
 - The ECO's route mode (buffers in and out, drivers sized, the changed nets
   routed again) is scripted but not used by the flow: on the routed top its
   detailed route checks the whole die, took 24 and 23 minutes for its first
   two passes with about 500 violations left, and stopped in its third pass
   with DRT-1231 on the scan-enable pins of three flops that the ECO had not
-  changed. Both ECO rounds therefore swap Vt flavours only.
-- Tile clock offsets: the ECO's register-tree trim lifts the top's registers
-  (mean 546.6 ps at SS) but leaves the tile branches, so 5 tiles lie more than
-  30 ps before the register mean at SS (worst -43.7 ps, tile 2,3) and one at
-  TT (-30.5 ps) in `make clock-report`. Sign-off's `clocks` check passes; the
-  trim should take the tiles' pins, plus their insertion, as sinks too.
-- Hold buffers at the top: 3,508 after the tree and 1,269 at global route,
-  against 1,232 and 557 in top-route-3. The release run's tree spread the
-  registers over 76.1 ps at SS before the ECO (52.9 ps in top-route-3), and
-  the flow's hold repair worked on that spread; the trim came after it.
-- Flat timing misses hold at FF by up to 12.2 ps on 62 endpoints, all on
-  paths from input ports (`op_data`, `gr_in_data`, `rst_n`). Flat timing takes
-  the mean clock arrival over the tiles' registers too, which moves the
-  ports' reference about 12 ps at FF against the top's own run, beyond the
-  ECO's 12 ps target in the flow's extraction. These need delay buffers,
-  hence the ECO's route mode. Setup at SS and hold at TT pass.
-- The engine has 9% more placed cells than planned (467,051 (16 x 27,374 + 29,067)
-  against about 430,000).
+  changed (release 1.0). Every ECO round therefore swaps Vt flavours only.
+- Hold buffers at the top: 2,279 after the tree and 1,364 at global route
+  (3,508 and 1,269 in top-route-4, 1,232 and 557 in top-route-3), with the
+  16 ps port margin now among their causes. The routed tree spread the
+  registers over 81.9 ps at SS before the ECO, and the flow's hold repair
+  worked on that spread; the trim comes after it.
+- The engine has 9% more placed cells than planned (467,929 (16 x 27,374 +
+  29,945) against about 430,000).
 - The tile's clock balancing added 0.96 mW of clock power a tile, about
   15 mW for the engine.
-- The top's timing views do not bound the register latency of `clk`
-  (integration notes, section 3.2).
-- Three top mutants survive that no test can catch; the specification's test
-  plan gives the reasons.
-- The SDC's comment on the chain-input false path was brought in line with
-  the proof after the release run (commit after `a2df728`); since the SDC is
-  an input of every top stage, the next build runs the top again from
-  synthesis.
+- Three top mutants survive that no test can catch. `signoff/pending` lists
+  them with their reasons, under keys of the project's own, and the
+  specification's test plan gives the same reasons.
 
 ## Building and testing
 
