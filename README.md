@@ -167,8 +167,9 @@ command:
 `make ci` runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the four-state reset
 simulation, the tile through global placement, `signoff run --early` at both
-levels and the floorplan check. A clean clone of commit `6bab69f` passed it in 24 minutes on 8
-threads.
+levels and the floorplan check. A clean clone of commit `2c56317` passed it
+in 19 minutes on 8 threads, with only the system paths set (no HOME, no
+user Python).
 
 `make signoff` builds both levels to GDS from a clean checkout (the tile first,
 then its views, then the top), runs `signoff run` in full at each level and
