@@ -40,10 +40,12 @@ set block [ord::get_db_block]
 set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 4.0}]
 set hold_target  [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET]  ? $::env(ECO_HOLD_TARGET)  : 4.0}]
 set port_hold_target [expr {[env_var_exists_and_non_empty ECO_PORT_HOLD_TARGET] ? $::env(ECO_PORT_HOLD_TARGET) : 4.0}]
-# Flat timing counts the tiles' registers into the ports' reference and read
-# setup from input ports 4.4 ps worse at SS than the top's sign-off (run
-# top-route-5), so those paths get 10 ps.
-set port_setup_target [expr {[env_var_exists_and_non_empty ECO_PORT_SETUP_TARGET] ? $::env(ECO_PORT_SETUP_TARGET) : 10.0}]
+# Flat timing counts the tiles' registers into the ports' reference. On the
+# final database of run top-route-5 it read the two worst input-port paths
+# 6.4 ps worse at SS than this script's session does (-1.9 against +4.5 ps
+# from op_valid, -0.8 against +5.5 ps from fd_ready), so those paths get
+# 12 ps. The hold swaps below keep it too.
+set port_setup_target [expr {[env_var_exists_and_non_empty ECO_PORT_SETUP_TARGET] ? $::env(ECO_PORT_SETUP_TARGET) : 12.0}]
 set slew_target  [expr {[env_var_exists_and_non_empty ECO_SLEW_TARGET]  ? $::env(ECO_SLEW_TARGET)  : 300.0}]
 # Hold slack that a setup repair must leave at the cell it changes.
 set hold_guard   [expr {max($hold_target, $port_hold_target) + 3.0}]
@@ -587,6 +589,17 @@ proc hold_ends {} {
   return $ends
 }
 
+# Worst setup slack of the paths from input ports through a pin; a large
+# figure where none passes.
+set data_inputs [all_inputs -no_clocks]
+proc port_setup_slack {pin} {
+  set paths [find_timing_paths -from $::data_inputs -through $pin -path_delay max]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 fresh_timing
 set hold_swapped 0
 set hold_tried [dict create]
@@ -628,7 +641,13 @@ for {set round 0} {$round < 6} {incr round} {
       # The path's delays are the fast corner's; the slower Vt adds about
       # 0.6 of that at the slow corner.
       set fast_path_delay [expr {$delay > 0 ? $delay : 60.0}]
-      if {$setup_slack < $setup_target + 0.6 * $fast_path_delay} {
+      set added [expr {0.6 * $fast_path_delay}]
+      if {$setup_slack < $setup_target + $added} {
+        continue
+      }
+      # A cell on a path from an input port keeps that path's own target.
+      if {$setup_slack < $port_setup_target + $added &&
+          [port_setup_slack $output] < $port_setup_target + $added} {
         continue
       }
       puts "eco_route: hold swaps [$inst getName] $name -> $slower"
