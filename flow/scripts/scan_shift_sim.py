@@ -323,10 +323,22 @@ def main():
         options = ["--hierarchical"]
     if design == "serchio_abw":
         sources.append(os.path.join(PROJECT_DIR, "tb", "models", "fakeram7_256x32.sv"))
-    run(["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb",
-         "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-         "-CFLAGS", "-O1", "--Mdir", os.path.join(args.work, "obj_dir")] + options + sources,
-        os.path.join(args.work, "verilator.log"))
+    object_dir = os.path.join(args.work, "obj_dir")
+    verilate = ["verilator", "--main", "--exe", "--timing", "--top-module", "scan_shift_tb",
+                "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+                "-CFLAGS", "-O1", "--Mdir", object_dir] + options + sources
+    if tile_chains is None:
+        run(verilate + ["--build"], os.path.join(args.work, "verilator.log"))
+    else:
+        # The block's makefile verilates the tile in one rule with two
+        # targets, which a parallel build can run twice at once, the second
+        # run overwriting headers that the first is compiling. Verilation
+        # therefore runs on its own, and the parallel build finds it done.
+        run(verilate, os.path.join(args.work, "verilator.log"))
+        hier_make = ["make", "-C", object_dir, "-f", "Vscan_shift_tb_hier.mk"]
+        run(hier_make + ["Vabw_tile/Vabw_tile.mk"], os.path.join(args.work, "verilator_tile.log"))
+        run(hier_make + ["-j", str(args.jobs), "hier_build"],
+            os.path.join(args.work, "verilator_build.log"))
 
     result = subprocess.run([os.path.join(args.work, "obj_dir", "Vscan_shift_tb")],
                             capture_output=True, text=True)
