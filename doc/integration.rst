@@ -19,28 +19,36 @@ are handed off.
 each file, the database or sign-off output it was copied or written from, the
 run, the sign-off verdict, the commit and the sha256. The target fails when a
 database is not the one that a sign-off run judged. The runs must be named,
-for example ``make views TILE_RUN=tile-route-6 TOP_RUN=top-route-5``. The
+for example ``make views TILE_RUN=tile-route-6 TOP_RUN=top-route-5b``. The
 files of each level are listed in the following table.
 
-============================  ===============================================================
-File                          Content
-============================  ===============================================================
-``LEVEL.gds``                 layout, the top's with the tile merged in
-``LEVEL.lef``                 abstract
-``LEVEL_CORNER.lib``          timing view at ``slow``, ``typical`` and ``fast``, one corner a
-                              session, from constraints without a driver on the clock ports
-``LEVEL.v``, ``LEVEL.pg.v``   sign-off netlist, without and with supply pins
-``LEVEL_TAG.spef``            sign-off parasitics at SS, TT and FF
-``LEVEL_MODE_TAG.sdc``        constraints as sign-off applied them, for ``func`` and
-                              ``shift`` at each corner
-============================  ===============================================================
+=================================  ===============================================================
+File                               Content
+=================================  ===============================================================
+``LEVEL.gds``                      layout, the top's with the tile merged in
+``LEVEL.lef``                      abstract
+``abw_tile_CORNER.lib``            the tile's timing view at ``slow``, ``typical`` and ``fast``,
+                                   one corner a session, with the scan arcs of both modes
+``serchio_abw_MODE_CORNER.lib``    the top's timing view for ``func`` and for ``shift`` at each
+                                   corner, one mode and corner a session
+``LEVEL.v``, ``LEVEL.pg.v``        sign-off netlist, without and with supply pins
+``LEVEL_TAG.spef``                 sign-off parasitics at SS, TT and FF
+``LEVEL_MODE_TAG.sdc``             constraints as sign-off applied them, for ``func`` and
+                                   ``shift`` at each corner
+=================================  ===============================================================
 
 The tile's abstract and timing views are those that the top was signed off
-with. The top's are written from its routed database and sign-off's
-parasitics by ``flow/scripts/top_views.tcl``. The SDC files hold each port's
-delay against a named register clock pin (``-reference_pin``), so they apply to
-the sign-off netlist of the same level. Sign-off writes the same parasitics
-for all three corners.
+with. They are written from the flow's constraints, which leave ``scan_en``
+free, so they carry the arcs of both modes. The top's are written from its
+routed database and sign-off's parasitics by ``flow/scripts/top_views.tcl``,
+under each mode's constraints and case analysis. The ``func`` view has no arcs
+on ``scan_en`` and ``scan_in[0..7]``, while the ``shift`` view keeps those of
+``scan_in``. Arcs that the library's scan flops do not condition on their scan
+enable stand in both views (``scan_in[8]`` in ``func``, the function inputs in
+``shift``). Every view is written without a driver on the clock ports. The SDC
+files hold each port's delay against a named register clock pin
+(``-reference_pin``), so they apply to the sign-off netlist of the same level.
+Sign-off writes the same parasitics for all three corners.
 
 2 Pins and budgets
 ==================
@@ -83,11 +91,11 @@ table. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
 ============  ====================  ===========  ==========  ============
 Port          ``func``              ``shift``    Pin (SS)    Pin (FF)
 ============  ====================  ===========  ==========  ============
-``clk``       941 ps (1.0625 GHz)   10 ns        15.40 fF    15.89 fF
+``clk``       941 ps (1.0625 GHz)   10 ns        15.42 fF    15.92 fF
 ``ring_clk``  5 ns (200 MHz)        10 ns        10.37 fF    11.36 fF
 ============  ====================  ===========  ==========  ============
 
-The pin capacitances come from the top's timing views of run top-route-5.
+The pin capacitances come from the top's timing views of run top-route-5b.
 Both clock pins were timed with a ``BUFx4_ASAP7_75t_L`` driver with a
 transition of 0, and the clock-pin slew limit of sign-off is 60 ps at TT.
 
@@ -99,7 +107,7 @@ so the chip's tree must reach ``clk`` earlier than the chip registers on the
 other end of each port by the macro's mean insertion delay, and ``ring_clk``
 earlier than the ring's registers by its own. Any difference between the two
 ends counts against the budgets of section 2. The register latencies of run
-top-route-5, the release run (``make clock-report``, ``func``, the flow's
+top-route-5b, the release run (``make clock-report``, ``func``, the flow's
 final parasitics), are given in the following table.
 
 ============  ======  ========  =========  ========  =========
@@ -113,7 +121,7 @@ Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ``ring_clk``  FF      87.7      91.4       95.2      7.5
 ============  ======  ========  =========  ========  =========
 
-The top's timing views of run top-route-5 (``make views``) carry the
+The top's timing views of run top-route-5b (``make views``) carry the
 clock-tree arcs given in the following table, rise values. Each is the
 earliest or latest register latency of its clock without a driver on the
 clock port, the tiles' registers counted at their clock pin plus their own
@@ -160,7 +168,7 @@ the register back. The passing bus has no reset and is stopped by neither.
 
 The macro has 9 full-scan chains on its west edge. The chains of rows 0 to 7
 pass through the four tiles of one column, north to south, entering the first
-tile straight from their input pins. The lengths of run top-route-5 (tiles of
+tile straight from their input pins. The lengths of run top-route-5b (tiles of
 tile-route-6), which ``make scan-sim`` shifted through, are given in the
 following table.
 
@@ -222,7 +230,7 @@ following table.
 ==================  =========  ====================================  ===================
 Part                Share      Measured                              Run
 ==================  =========  ====================================  ===================
-top, bumps to tile  1.6%       1.11% on VDD, 1.09% on VSS            top-route-5
+top, bumps to tile  1.6%       1.11% on VDD, 1.09% on VSS            top-route-5b
 supply pins
 tile                0.4%       0.22%                                 tile-route-6
 ==================  =========  ====================================  ===================
@@ -233,32 +241,34 @@ The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of t
 8 Release figures
 =================
 
-Release 1.1 is the release run recorded in the run record (tile-route-6 and
-top-route-5, with the flow files of commit ``fc6cac9``). Both levels signed
-off. Its figures are given in the following table.
+Release 1.2 is the release run recorded in the run record (tile-route-6 and
+top-route-5b, with the flow files of commit ``e891a12``). Run top-route-5b
+is the routed database of top-route-5 with the ECO of commit ``fc6d12e``.
+Both levels signed off, and ``make signoff`` passed with the project's own
+checks. Its figures are given in the following table.
 
 ================================  ===========================================  ==================================
 Figure                            Value                                        Run
 ================================  ===========================================  ==================================
 Sign-off verdict, tile            PASS                                         tile-route-6
-Sign-off verdict, top             PASS                                         top-route-5
+Sign-off verdict, top             PASS                                         top-route-5b
 Setup WNS, tile, func SS          +4.0 ps                                      tile-route-6, sign-off
 Hold WNS, tile, FF                +6.5 ps                                      tile-route-6, sign-off
-Setup WNS, top, func SS           +2.5 ps                                      top-route-5, sign-off
-Hold WNS, top, FF                 +3.7 ps                                      top-route-5, sign-off
-Hold WNS, top, TT                 +8.1 ps                                      top-route-5, sign-off
-Flat timing                       setup -1.9 ps SS; hold +8.1 TT, +3.7 ps FF   top-route-5, ``make flat-timing``
-Register skew, top                41.5 ps SS, 36.2 ps TT, 45.5 ps FF           top-route-5, ``make clock-report``
-Tile clock offsets                -18.9 to +16.2 ps at SS, TT and FF           top-route-5, ``make clock-report``
+Setup WNS, top, func SS           +10.2 ps                                     top-route-5b, sign-off
+Hold WNS, top, FF                 +3.7 ps                                      top-route-5b, sign-off
+Hold WNS, top, TT                 +8.1 ps                                      top-route-5b, sign-off
+Flat timing                       setup +4.0 ps SS; hold +8.1 TT, +3.7 ps FF   top-route-5b, ``make flat-timing``
+Register skew, top                41.5 ps SS, 36.2 ps TT, 45.5 ps FF           top-route-5b, ``make clock-report``
+Tile clock offsets                -18.9 to +16.2 ps at SS, TT and FF           top-route-5b, ``make clock-report``
 Accumulator-file ports            worst +41.0 ps setup, +44.8 ps hold          tile-route-6, ``make acc-ports``
-Power, workload                   184.4 mW                                     top-route-5, sign-off
+Power, workload                   184.4 mW                                     top-route-5b, sign-off
 Power, tile alone                 9.92 mW                                      tile-route-6, sign-off
-Static IR drop                    1.11% VDD, 1.09% VSS; tile 0.22%             top-route-5, tile-route-6
-DRC                               clean at both levels                         tile-route-6, top-route-5
-Placed cells                      467,929 (16 x 27,374 + 29,945)               tile-route-6, top-route-5
-Die                               384.48 x 380.70 um                           top-route-5, sign-off
-Wire length, top                  680,612 um                                   top-route-5, sign-off
-Pair rate, passing latency        272 cycles, 2 cycles                         top-route-5, bench
+Static IR drop                    1.11% VDD, 1.09% VSS; tile 0.22%             top-route-5b, tile-route-6
+DRC                               clean at both levels                         tile-route-6, top-route-5b
+Placed cells                      467,929 (16 x 27,374 + 29,945)               tile-route-6, top-route-5b
+Die                               384.48 x 380.70 um                           top-route-5b, sign-off
+Wire length, top                  680,612 um                                   top-route-5b, sign-off
+Pair rate, passing latency        272 cycles, 2 cycles                         top-route-5b, bench
 ================================  ===========================================  ==================================
 
 9 Open items
@@ -266,11 +276,7 @@ Pair rate, passing latency        272 cycles, 2 cycles                         t
 
 Both levels sign off. Beyond sign-off:
 
-- Flat timing misses setup at SS by up to 1.9 ps on 5 endpoints, all on
-  paths from the input ports ``op_valid`` and ``fd_ready``; hold at TT and FF
-  and the chain-input proof pass. A chip that times the macro flat sees these
-  inputs about 4.4 ps tighter at SS than the top's own run (+2.5 ps), and
-  should keep their maximum input delay 2 ps under the budget of section 2
-  until they are closed.
-- The timing views of both levels are written from the flow's constraints,
-  which keep every scan arc, rather than from ``func`` or ``shift``.
+- The tile's timing views are written from the flow's constraints, which
+  keep every scan arc, rather than one for each mode. The top was signed off
+  with them, and a chip that reads them times the tiles' scan inputs in
+  ``func`` too.

@@ -1104,10 +1104,11 @@ reference, the mean clock arrival, is read on the final tree.
 The same rounds mend the last setup, hold and slew misses, in the flow by
 threshold-voltage swaps only, which keep every footprint and wire: cells of
 a failing setup path move to SLVT where their hold slack allows, until each
-endpoint is at +4 ps at SS (+10 ps on paths from input ports, which flat
-timing reads about 4.4 ps worse; this target came after run top-route-5);
+endpoint is at +4 ps at SS (+12 ps on paths from input ports, which flat
+timing read 6.4 ps worse than the ECO's own session in run top-route-5);
 cells of a failing hold path and its launching flop move to a slower Vt
-where their setup slack allows, until each hold endpoint is at +4 ps at FF;
+where their setup slack allows, the port paths through them keeping their
+own target, until each hold endpoint is at +4 ps at FF;
 the driver
 of a net over 300 ps of slew moves to SLVT. Input ports carry a 16 ps hold
 margin in the flow's SDC (a minimum input delay of -16 ps, 0 in sign-off's

@@ -37,6 +37,8 @@ top-route-4        detail route  -28.4   -1,057   \-      0         0      \-   
 top-route-4        ECO sign-off  18.6    0.0      -0.02   0         0      29,067  4,757
 top-route-5        detail route  -22.6   \-       \-      0         0      \-      \-
 top-route-5        ECO sign-off  2.5     0.0      3.7     0         0      29,945  4,821
+top-route-5b       ECO sign-off  10.2    0.0      3.7     0         0      29,945  4,821
+top-grt-6          global route  0.7     0.0      \-      0         \-     \-      \-
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
@@ -52,7 +54,10 @@ clean clone (`release-1.0 <release-1.0.rst>`_); the WNS and TNS of
 top-route-4 and top-route-5 at detailed route are the flow's own final
 report before the ECO. top-route-5 rebuilt the top from synthesis in the same
 clone, with the tile's stages of tile-route-6 standing
-(`release-1.1 <release-1.1.rst>`_).
+(`release-1.1 <release-1.1.rst>`_). top-route-5b is top-route-5's routed
+database taken through the GDS stage again with a new ECO
+(`release-1.2 <release-1.2.rst>`_). top-grt-6 is a trial of the top's hold
+repair, stopped after global routing; its WNS is the flow's own.
 
 2 Records
 =========
@@ -73,3 +78,5 @@ The records below give the cause and the fix of each decision.
 - `top-route-3 <top-route-3.rst>`_
 - `release-1.0 (tile-route-6, top-route-4) <release-1.0.rst>`_
 - `release-1.1 (tile-route-6, top-route-5) <release-1.1.rst>`_
+- `release-1.2 (tile-route-6, top-route-5b) <release-1.2.rst>`_
+- `top-grt-6 <top-grt-6.rst>`_

@@ -13,8 +13,9 @@ macro-free tile (`abw_tile`) under a top level (`serchio_abw`).
 ![Top level after routing, run top-route-5](doc/top_layout.png)
 
 The picture shows M5 and M7 of `serchio_abw` after detailed routing (run
-top-route-5): the 4 x 4 tile array, whose M5 shows in purple, and the column
-buses on M7 (olive) that run from the north band down over tile rows 0 to 2.
+top-route-5, whose routing top-route-5b keeps): the 4 x 4 tile array, whose
+M5 shows in purple, and the column buses on M7 (olive) that run from the
+north band down over tile rows 0 to 2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the design
@@ -22,40 +23,35 @@ review is [doc/design_review.rst](doc/design_review.rst) and the integration
 guide is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/README.rst).
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 is the release run recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst): the top rebuilt from
-synthesis in the clone of release 1.0 on 8 threads, from the flow files of
-commit `fc6cac9`, the tile's unchanged stages of release 1.0 standing, then
-`make signoff` at both levels in both modes with the project's own checks.
+Release 1.2 is the release run recorded in
+[runs/release-1.2.rst](runs/release-1.2.rst). The top's routed database of
+run top-route-5 went through the GDS stage again with the ECO of commit
+`fc6d12e` (run top-route-5b), the tile's stages of tile-route-6 standing,
+and `make signoff` then ran at both levels in both modes with the project's
+own checks, from the flow files of commit `e891a12`.
 
-- `abw_tile` (run tile-route-6): **SIGNOFF PASS**, inside the frozen outline.
-- `serchio_abw` (run top-route-5): **SIGNOFF PASS**, 28 checks, inside the
-  frozen outline. Setup is +2.5 ps at SS, hold +3.7 ps at FF.
+- `abw_tile` (run tile-route-6): **SIGNOFF PASS**, 27 checks, inside the
+  frozen outline.
+- `serchio_abw` (run top-route-5b): **SIGNOFF PASS**, 29 checks, inside the
+  frozen outline. Setup is +10.2 ps at SS, hold +3.7 ps at FF.
 - Project checks: `bumps`, `reset-sim`, `scan-sim`, `check-floorplan`,
-  `vt-share`, `clock-report` and `acc-ports` pass. `flat-timing` passes hold
-  at TT and FF in both modes and the chain-input proof, and misses setup at SS
-  by up to 1.9 ps on 5 endpoints from input ports, so `make signoff` fails on
-  that one target.
-
-The flow has changed since the release run: the ECO now tells input-port
-paths apart by the pin's port flag (the earlier test never found one) and
-gives port setup paths a 10 ps target (commit `2c56317`). That change has
-been run on a copy of top-route-5's database only, not in a recorded build.
+  `vt-share`, `clock-report`, `flat-timing` and `acc-ports` pass, and
+  `make signoff` passes as a whole.
 
 ## Targets and results
 
 The following table sets each target of the specification against the
-figure of the release run (tile-route-6 and top-route-5, inputs of commit
-`fc6cac9`) and the check that gave it. Timing is sign-off's, at SS for setup,
+figure of the release run (tile-route-6 and top-route-5b, inputs of commit
+`e891a12`) and the check that gave it. Timing is sign-off's, at SS for setup,
 with 5% derates and 28 ps of uncertainty.
 
 | Target | Specification | Measured | Check | Result |
 |---|---|---|---|---|
 | Core clock, tile | 941 ps | setup +4.0 ps, hold +6.5 ps at FF | sign-off `slack` | closed |
-| Core clock, top | 941 ps | setup +2.5 ps; hold +3.7 ps at FF, +8.1 ps at TT | sign-off `slack` | closed |
-| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | hold +8.1 ps at TT, +3.7 ps at FF; setup -1.9 ps at SS on 5 endpoints, all from input ports (`op_valid`, `fd_ready`) | `make flat-timing` | open |
+| Core clock, top | 941 ps | setup +10.2 ps; hold +3.7 ps at FF, +8.1 ps at TT | sign-off `slack` | closed |
+| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +8.1 ps at TT, +3.7 ps at FF, both modes | `make flat-timing` | closed |
 | Chain-input false path | proven | every path from `scan_in[0..7]` ends at a scan input held by SE = 0 in `func` (8 of 8), all live in `shift` | `make flat-timing` | closed |
 | Accumulator-file ports | single-cycle, no exceptions | worst +41.0 ps setup, +44.8 ps hold, no exception on the file | `make acc-ports` | closed |
 | Register skew | 5% of the period (47 ps) | tile 30.2 ps; top 41.5 ps at SS, 36.2 ps at TT, 45.5 ps at FF | `make clock-report` | closed |
@@ -65,12 +61,12 @@ with 5% derates and 28 ps of uncertainty.
 | Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` | closed |
 | Passing-bus latency | exactly 2 cycles | 2 cycles in every run, RTL and gatesim | top bench | closed |
 | Engine size | about 430,000 placed cells | 467,929 (16 x 27,374 + 29,945) | sign-off | over by 9% |
-| Hold buffers | few, none padded | tile 654 + 152, top 2,279 + 1,364 (tree + global route) | flow logs | see open items |
+| Hold buffers | few, none padded | tile 654 + 152, top 4,286 + 1,364 (tree + global route) | cells named `hold*` in the databases | see open items |
 | Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-6 | closed |
 | Tile utilization | 58% at start | 58.6% at floorplan, 64.7% routed | `make check-floorplan`, sign-off | closed |
 | Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` | closed |
 | Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` | closed |
-| SLVT share | at most 32% of cells | 15.3% tile, 6.7% top | `make vt-share` | closed |
+| SLVT share | at most 32% of cells | 15.3% tile, 6.9% top | `make vt-share` | closed |
 | Scan | full scan, chains per domain | 2 tile chains, 9 top chains of at most 8,413 flops | `make scan-sim` | closed |
 | Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` | closed |
 | Power | from the sustained workload | 184.4 mW (each tile 9.92 mW, 4.08 mW of it clock) | sign-off `power` | closed |
@@ -125,27 +121,33 @@ Worst slack of each accumulator-file port in ps, from run tile-route-6 (ports 0 
 
 ## Open items
 
-- Flat timing misses setup at SS by up to 1.9 ps on 5 endpoints, all on
-  paths from input ports (`op_valid` into `u_broadcast.input_data`, `fd_ready`
-  into the scheduler's pair count). Flat timing counts the tiles' registers
-  into the mean clock arrival, which moves the ports' reference about 4.4 ps
-  later at SS than in the top's own sign-off (+2.5 ps there). The ECO now
-  gives port setup paths a 10 ps target (commit `2c56317`); on a copy of
-  top-route-5's database a fourth round left one endpoint at -0.8 ps in flat
-  timing (`fd_ready`, whose three hold buffers had no hold slack to give).
-  The next build also needs the setup side of the flow's port margin, as the
-  hold side has.
 - The ECO's route mode (buffers in and out, drivers sized, the changed nets
   routed again) is scripted but not used by the flow: on the routed top its
   detailed route checks the whole die, took 24 and 23 minutes for its first
   two passes with about 500 violations left, and stopped in its third pass
   with DRT-1231 on the scan-enable pins of three flops that the ECO had not
   changed (release 1.0). Every ECO round therefore swaps Vt flavours only.
-- Hold buffers at the top: 2,279 after the tree and 1,364 at global route
-  (3,508 and 1,269 in top-route-4, 1,232 and 557 in top-route-3), with the
-  16 ps port margin now among their causes. The routed tree spread the
-  registers over 81.9 ps at SS before the ECO, and the flow's hold repair
-  worked on that spread; the trim comes after it.
+- Hold buffers at the top: 5,650 cells (`BUFx2`), 4,286 of them from the
+  repair after the tree and 1,364 from global route, counted in the
+  database. The resizer's line at the tree step reads 2,279, and the earlier
+  top records (3,508 in top-route-4, 1,232 in top-route-3) took that line.
+  About 2,000 of them lie on paths from `op_data` and `gr_in_data`, with the
+  16 ps port margin among the causes. A trial that frees the library's delay
+  cells for the tree step's repair (run top-grt-6, stopped at global route)
+  needed 2,904 at global route, with no overflow and setup as before; the
+  flow does not use it yet.
+- Flat timing's port reference is not computed by the ECO. Its 12 ps setup
+  target for paths from input ports rests on the gap of 6.4 ps at SS that
+  flat timing showed against the ECO's own session on top-route-5's tree
+  (flat timing then read +4.0 ps). A top with another tree needs that gap
+  read again from `make flat-timing`.
+- The tile's timing views are written from the flow's constraints, which
+  keep every scan arc, rather than one for each mode (the top's are written
+  for `func` and `shift` apart).
+- The stages' stamps hash their inputs' names with their contents, and the
+  stamps and results of earlier stages are named by absolute path, so a
+  checkout at another path runs every stage from the tile's placement on
+  again, even with unchanged inputs.
 - The engine has 9% more placed cells than planned (467,929 (16 x 27,374 +
   29,945) against about 430,000).
 - The tile's clock balancing added 0.96 mW of clock power a tile, about
@@ -167,9 +169,10 @@ command:
 `make ci` runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the four-state reset
 simulation, the tile through global placement, `signoff run --early` at both
-levels and the floorplan check. A clean clone of commit `2c56317` passed it
-in 19 minutes on 8 threads, with only the system paths set (no HOME, no
-user Python).
+levels and the floorplan check. A clean clone of commit `e891a12` passed it
+in 25 minutes on 8 threads beside a sign-off run (19 minutes alone for
+commit `2c56317`), with only the system paths set (no HOME, no user
+Python).
 
 `make signoff` builds both levels to GDS from a clean checkout (the tile first,
 then its views, then the top), runs `signoff run` in full at each level and
