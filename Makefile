@@ -92,7 +92,7 @@ ROUTE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 route-tile: place-tile
 	$(call staged,$(TILE)/stamps/route, \
 	  $(TILE)/stamps/place flow/scripts/tile_pre_cts.tcl flow/scripts/post_cts.tcl \
-	  flow/scripts/tile_clock_balance.tcl, \
+	  flow/scripts/tile_clock_balance.tcl flow/scripts/delay_cells.tcl flow/abw_tile/route.mk, \
 	  $(TILE_FLOW) clean_cts clean_route && \
 	  $(TILE_FLOW) $(ROUTE_STEPS))
 
@@ -138,7 +138,7 @@ TOP_ROUTE_STEPS = do-3_place do-3_place.sdc do-cts do-grt do-route
 route-top: place-top
 	$(call staged,$(TOP)/stamps/route, \
 	  $(TOP)/stamps/place flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
-	  flow/scripts/top_clock_balance.tcl, \
+	  flow/scripts/top_clock_balance.tcl flow/scripts/delay_cells.tcl flow/serchio_abw/route.mk, \
 	  $(TOP_FLOW) clean_cts clean_route && \
 	  $(TOP_FLOW) $(TOP_ROUTE_STEPS))
 

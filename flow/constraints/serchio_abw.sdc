@@ -70,18 +70,23 @@ if {$mode eq "shift"} {
 # Ports
 # =============================================================================
 
+# The ports are timed against the register nearest the mean clock arrival
+# of the top's own registers. Flat timing, which also reads the tiles'
+# netlists, defines top_mean_arrival to keep that reference with the tiles'
+# registers in view (flow/scripts/flat_timing.tcl).
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set ring_clock [at_mean_arrival ring_clk]
-
-# The flow repairs hold on input ports 16 ps beyond the budget. Flat timing
-# counts the tiles' registers into the mean arrival and takes an earlier
-# reference, which read these paths 12 ps worse at FF (run top-route-4).
-# Timing views keep the budget itself.
-set input_hold [dict get {flow -16 func 0 shift 0} $mode]
-if {[info exists ::env(WRITE_TIMING_VIEW)]} {
-  set input_hold 0
+if {[info commands ::top_mean_arrival] ne ""} {
+  set core_clock [top_mean_arrival clk]
+  set ring_clock [top_mean_arrival ring_clk]
+} else {
+  set core_clock [at_mean_arrival clk]
+  set ring_clock [at_mean_arrival ring_clk]
 }
+
+# Inputs hold for no time after the reference edge, in every mode and in
+# the flow. Up to release 1.2 the flow added 16 ps here, for flat timing's
+# other reference alone.
+set input_hold 0
 
 # North edge: operand input and fetch descriptors
 set north_budget [dict get {flow 380 func 380 shift 4000} $mode]

@@ -40,12 +40,13 @@ set block [ord::get_db_block]
 set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 4.0}]
 set hold_target  [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET]  ? $::env(ECO_HOLD_TARGET)  : 4.0}]
 set port_hold_target [expr {[env_var_exists_and_non_empty ECO_PORT_HOLD_TARGET] ? $::env(ECO_PORT_HOLD_TARGET) : 4.0}]
-# Flat timing counts the tiles' registers into the ports' reference. On the
-# final database of run top-route-5 it read the two worst input-port paths
-# 6.4 ps worse at SS than this script's session does (-1.9 against +4.5 ps
-# from op_valid, -0.8 against +5.5 ps from fd_ready), so those paths get
-# 12 ps. The hold swaps below keep it too.
-set port_setup_target [expr {[env_var_exists_and_non_empty ECO_PORT_SETUP_TARGET] ? $::env(ECO_PORT_SETUP_TARGET) : 12.0}]
+# Up to release 1.2 flat timing counted the tiles' registers into the ports'
+# reference and read the two worst input-port paths of run top-route-5
+# 6.4 ps worse at SS than this script's session (-1.9 against +4.5 ps from
+# op_valid), so those paths got 12 ps. Flat timing now takes the top's own
+# registers, as this session does, and the ports get the internal target.
+# The hold swaps below keep it too.
+set port_setup_target [expr {[env_var_exists_and_non_empty ECO_PORT_SETUP_TARGET] ? $::env(ECO_PORT_SETUP_TARGET) : $setup_target}]
 set slew_target  [expr {[env_var_exists_and_non_empty ECO_SLEW_TARGET]  ? $::env(ECO_SLEW_TARGET)  : 300.0}]
 # Hold slack that a setup repair must leave at the cell it changes.
 set hold_guard   [expr {max($hold_target, $port_hold_target) + 3.0}]

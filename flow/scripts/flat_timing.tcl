@@ -99,8 +99,67 @@ if {$unannotated > 0.02 * $cell_count} {
 # Constraints
 # =============================================================================
 
+# The top's SDC times its ports against the register nearest the mean clock
+# arrival of the top's own registers: in sign-off, in the flow and in the
+# timing views that an integrator reads, the tiles are views and their
+# registers are not seen. Here the tiles' registers are in the netlist, and
+# at_mean_arrival would count them in, which moved the reference by 12 ps
+# of hold at FF (run top-route-4) and 6.4 ps of setup at SS (run
+# top-route-5). The report names the reference and both counts. The SDC
+# calls top_mean_arrival where it is defined, so the ports here are timed
+# against the same reference as everywhere else.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set prefixes [lmap tile $::tiles {string cat [get_full_name $tile] /}]
+  set own [dict create]
+  dict for {pin corners} $pins {
+    set pin_name [sta::get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $pin_name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      dict set own $pin $corners
+    }
+  }
+  if {[dict size $own] == 0} {
+    error "flat_timing: $name reaches none of the top's own registers"
+  }
+  set sums [dict create]
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set means [dict map {corner sum} $sums {expr {$sum / [dict size $own]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "flat_timing: $name reaches the top's registers only inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  lappend ::top_references [format "%s: %s, %.1f ps from the mean of %d top registers (%d in all)" \
+    $name $label [sta::time_sta_ui $off] [dict size $own] [dict size $pins]]
+  return [list -clock $name -reference_pin $pin]
+}
+
+set ::top_references {}
 set ::clock_tree_built 1
 read_sdc [readable $::env(FLAT_SDC)]
+if {[llength $::top_references] != 2} {
+  error "flat_timing: the SDC took [llength $::top_references] port references from top_mean_arrival, 2 expected"
+}
 set_propagated_clock [all_clocks]
 if {[llength [all_clocks]] == 0} {
   error "flat_timing: the SDC defines no clock"
@@ -129,6 +188,9 @@ set lines {}
 lappend lines "flat $top_cell with [llength $tiles] $tile_cell netlists   corner $corner   mode $mode"
 lappend lines "parasitics: $top_spef, and $tile_spef under each tile"
 lappend lines "drivers: $unannotated unannotated, $partial partially annotated, of $cell_count cells"
+foreach reference $::top_references {
+  lappend lines "port reference $reference"
+}
 lappend lines ""
 lappend lines [format "%-8s %12s %12s %10s" check "worst ps" "TNS ps" failing]
 lappend lines [format "%-8s %12.1f %12.1f %10d" $check_name $worst $total $count]

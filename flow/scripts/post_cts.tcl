@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] tile_clock_balance.tcl]
+source [file join [file dirname [info script]] delay_cells.tcl]
 
 # The SDC_FILE variable is gone by this step, so the flow passes its own copy
 # of the path. Read again with the tree built, the SDC counts the port budgets

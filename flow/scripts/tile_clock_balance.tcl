@@ -8,11 +8,21 @@
 set ::block [ord::get_db_block]
 set ::dbu   [$::block getDbUnitsPerMicron]
 
-# A balancing stage adds about 30 ps at the slow corner, so a leaf within
-# half of that of the target is left alone.
-set ::balance_buffer    BUFx24_ASAP7_75t_L
-set ::balance_tolerance 15.0
-set ::balance_rounds    8
+# Each balancing stage takes the weakest buffer whose delay fits the
+# shortfall of the branch below it: the most delay that leaves no leaf more
+# than balance_overshoot past the target, with the clock pins' slew at the
+# slow corner under balance_slew_limit. A stage of BUFx24, the strongest,
+# adds about 30 ps at the slow corner, so a leaf within half of that of the
+# target is left alone. Run tile-route-5 balanced with BUFx24 alone: 113 of
+# them took 0.96 mW of the tile's 9.92 mW.
+set ::balance_cells {}
+foreach size {2 3 4 5 6f 8 10 12 16f 24} {
+  lappend ::balance_cells BUFx${size}_ASAP7_75t_L
+}
+set ::balance_tolerance  15.0
+set ::balance_overshoot  5.0
+set ::balance_slew_limit 45.0
+set ::balance_rounds     8
 
 proc is_clock_buffer {inst} {
   string match {BUF*} [[$inst getMaster] getName]
@@ -131,16 +141,62 @@ proc branch_deficit {net deficits} {
   return $least
 }
 
+# The leaf groups below a net of the tree, by leaf net name.
+proc branch_leaves {net} {
+  set leaves {}
+  if {[dict exists $::leaf_pins [$net getName]]} {
+    lappend leaves [$net getName]
+  }
+  foreach child [tree_children $net] {
+    lappend leaves {*}[branch_leaves $child]
+  }
+  return $leaves
+}
+
+# The least shortfall of the given groups of clock pins (target less the
+# group's mean arrival), and the worst slew at those pins.
+proc groups_fit {groups} {
+  set least 1e9
+  set slew  0.0
+  foreach names $groups {
+    set sum 0.0
+    foreach name $names {
+      set pin [get_pins $name]
+      set sum  [expr {$sum + [get_property $pin arrival_max_rise]}]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set least [expr {min($least, $::balance_target - $sum / [llength $names])}]
+  }
+  return [list $least $slew]
+}
+
 proc delay_branch {net pins} {
+  # Pin names outlast the edit, the pin and net objects may not.
+  if {[llength $pins] > 0} {
+    set groups [list [lmap pin $pins {get_full_name $pin}]]
+  } else {
+    set groups [lmap leaf [branch_leaves $net] {
+      lmap pin [dict get $::leaf_pins $leaf] {get_full_name $pin}
+    }]
+  }
   set box [[[$net getFirstOutput] getInst] getBBox]
   set location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
-  set options [list -buffer_cell $::balance_buffer -net [get_nets [$net getName]] \
+  set options [list -buffer_cell [lindex $::balance_cells end] -net [get_nets [$net getName]] \
                  -location $location -buffer_name clock_balance_$::inserted]
   if {[llength $pins] > 0} {
     lappend options -load_pins $pins
   }
-  insert_buffer {*}$options
+  set cell [insert_buffer {*}$options]
   incr ::inserted
+
+  foreach master $::balance_cells {
+    replace_cell $cell $master
+    lassign [groups_fit $groups] least slew
+    if {$least >= -$::balance_overshoot && $slew <= $::balance_slew_limit} {
+      break
+    }
+  }
+  dict incr ::balance_masters $master
 }
 
 proc balance_walk {net deficits} {
@@ -164,12 +220,13 @@ proc balance_walk {net deficits} {
 }
 
 set ::inserted 0
+set ::balance_masters [dict create]
 report_leaves before
-set target [tcl::mathfunc::max {*}[dict values [leaf_groups]]]
+set ::balance_target [tcl::mathfunc::max {*}[dict values [leaf_groups]]]
 for {set round 0} {$round < $::balance_rounds} {incr round} {
   set deficits [dict create]
   dict for {name mean} [leaf_groups] {
-    dict set deficits $name [expr {$target - $mean}]
+    dict set deficits $name [expr {$::balance_target - $mean}]
   }
   set ::branch_least [dict create]
   branch_deficit [$::block findNet clk] $deficits
@@ -181,3 +238,6 @@ for {set round 0} {$round < $::balance_rounds} {incr round} {
 }
 report_leaves after
 puts "tile_clock_balance: $::inserted balancing buffers"
+dict for {master count} $::balance_masters {
+  puts "tile_clock_balance: $count $master"
+}

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] top_clock_balance.tcl]
+source [file join [file dirname [info script]] delay_cells.tcl]
 
 # Port budgets against the built tree, then repair. Hold repair at the top
 # needs more buffers than the default share of the cell count.

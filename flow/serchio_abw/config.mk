@@ -113,38 +113,11 @@ export CAP_MARGIN          = 10
 export TOP_MAX_WIRE_LENGTH = 150
 
 # =============================================================================
-# Clock tree
+# Clock tree, repair and routed ECO
 # =============================================================================
 
-# The stock tree over the tiles' obstructions put the gated branches up to
-# 225 ps apart. Without obstruction avoidance the branches are closer, and
-# top_clock_balance.tcl evens the rest (run top-cts-1). SLVT buffers shorten
-# the whole tree, and with it the derated part of every clock path.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
-                  -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx24_ASAP7_75t_SL
-
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_pre_cts.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
-
-# =============================================================================
-# Routed ECO
-# =============================================================================
-
-# flow/scripts/eco_route.tcl trims the register tree of clk by Vt swaps
-# until its registers lie within 43 ps at SS (the clock report's limit is
-# 47), lifts early tile branches to within 20 ps of the registers' mean (the
-# limit is 30), then mends setup below +4 ps, hold below +4 ps and slew over
-# 300 ps, on the routed database. Input ports already carry a 16 ps hold
-# margin in the flow's SDC.
-export ECO_SKEW_CLOCK         = clk
-export ECO_SKEW_TARGET        = 43
-export ECO_TILE_OFFSET_TARGET = 20
-export ECO_SETUP_TARGET       = 4
-export ECO_HOLD_TARGET        = 4
-export ECO_PORT_HOLD_TARGET   = 4
-export ECO_SLEW_TARGET        = 300
+# Kept apart, so that a change reruns the top from the clock tree on.
+include $(PROJECT_DIR)/flow/serchio_abw/route.mk
 
 # =============================================================================
 # Routing and reports
