@@ -87,7 +87,7 @@ abstract-tile: gds-tile
 # Placement repair, clock tree and routing continue from global placement,
 # and the finish step writes the GDS and the extracted parasitics.
 ROUTE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
-              do-cts do-grt do-route
+              do-cts do-route
 
 route-tile: place-tile
 	$(call staged,$(TILE)/stamps/route, \
@@ -133,7 +133,7 @@ place-top: synth-top abstract-tile
 	    RUN_LOG_NAME_STEM=2_0_top_floorplan && \
 	  $(TOP_FLOW) $(PLACE_STEPS) do-3_4_place_resized do-3_5_place_dp)
 
-TOP_ROUTE_STEPS = do-3_place do-3_place.sdc do-cts do-grt do-route
+TOP_ROUTE_STEPS = do-3_place do-3_place.sdc do-cts do-route
 
 route-top: place-top
 	$(call staged,$(TOP)/stamps/route, \
@@ -279,7 +279,7 @@ flat_run = echo "== flat_timing $(1) $(2)"; \
   LIBERTY="$(strip $(call cell_libs,$(1)) $(SRAM_LIB))" \
   sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/flat_timing.tcl
 
-.PHONY: clock-report vt-share flat-timing acc-ports
+.PHONY: clock-report clock-power vt-share hold-cells flat-timing hold-gap acc-ports
 
 # Every run goes ahead after a failure, and any failure fails the target.
 clock-report: $(MENDED_LIBS)
@@ -290,13 +290,55 @@ clock-report: $(MENDED_LIBS)
 	    $(SRAM_LIB) $(TILE_VIEWS)/abw_tile_$(corner).lib) || status=1;)) \
 	exit $$status
 
+# Clock power by part and the clock gates' enable duty, from each level's
+# sign-off power run. Both levels run, and either failure fails the target.
+CLOCK_POWER = openroad -no_splash -exit -python flow/scripts/clock_power.py
+
+clock-power:
+	@status=0; \
+	$(CLOCK_POWER) --signoff $(TILE_SIGNOFF) --odb $(TILE_FINAL_ODB) --run $(TILE_RUN) \
+	  --report $(CHECKS)/clock_power/abw_tile.txt || status=1; \
+	$(CLOCK_POWER) --signoff $(TOP_SIGNOFF) --odb $(TOP_FINAL_ODB) --run $(TOP_RUN) \
+	  --report $(CHECKS)/clock_power/serchio_abw.txt || status=1; \
+	exit $$status
+
 vt-share:
 	openroad -no_splash -exit -python flow/scripts/vt_share.py $(TILE_FINAL_ODB) $(TOP_FINAL_ODB)
+
+hold-cells:
+	@status=0; \
+	openroad -no_splash -exit -python flow/scripts/hold_cells.py --odb $(TILE_FINAL_ODB) \
+	  --report $(CHECKS)/hold_cells/abw_tile.txt --label "$(TILE_RUN)" || status=1; \
+	openroad -no_splash -exit -python flow/scripts/hold_cells.py --odb $(TOP_FINAL_ODB) \
+	  --report $(CHECKS)/hold_cells/serchio_abw.txt --label "$(TOP_RUN)" || status=1; \
+	exit $$status
 
 flat-timing: $(MENDED_LIBS)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(CHECK_MODES), \
 	  $(call flat_run,$(corner),$(mode)) || status=1;)) \
+	exit $$status
+
+# Hold slack of the flow's own parasitics (extracted, and estimated at the
+# last two repairs) against sign-off's, endpoint by endpoint, where hold is
+# repaired. The reports size HOLD_SLACK_MARGIN and hold no limit, but a run
+# that cannot measure fails.
+HOLD_CORNERS ?= typical fast
+
+# $(call hold_run,LEVEL,RESULTS,SIGNOFF,CORNER,MODE,MACRO_LIBS)
+hold_run = echo "== hold_gap $(1) $(4) $(5)"; \
+  SIGNOFF_MODE=$(5) HOLD_GAP_LEVEL=$(1) HOLD_GAP_CORNER=$(4) \
+  HOLD_GAP_RESULTS=$(2) HOLD_GAP_SIGNOFF=$(3) \
+  HOLD_GAP_REPORT=$(CHECKS)/hold_gap/$(1)_$(4)_$(5).txt \
+  LIBERTY="$(strip $(call cell_libs,$(4)) $(6))" \
+  openroad -no_splash -threads $(NUM_CORES) -exit flow/scripts/hold_gap.tcl
+
+hold-gap: $(MENDED_LIBS)
+	@status=0; \
+	$(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(CHECK_MODES), \
+	  $(call hold_run,abw_tile,$(TILE_RESULTS),$(TILE_SIGNOFF),$(corner),$(mode)) || status=1; \
+	  $(call hold_run,serchio_abw,$(TOP_RESULTS),$(TOP_SIGNOFF),$(corner),$(mode), \
+	    $(SRAM_LIB) $(TILE_VIEWS)/abw_tile_$(corner).lib) || status=1;)) \
 	exit $$status
 
 # The port table goes into the specification and names the tile's run.
@@ -331,7 +373,7 @@ signoff-top: gds-top abstract-tile
 	$(SIGNOFF) signoff/serchio_abw.toml --out $(TOP_SIGNOFF)
 
 SIGNOFF_STEPS = signoff-tile signoff-top bumps reset-sim scan-sim check-floorplan vt-share \
-                clock-report flat-timing acc-ports
+                clock-report flat-timing acc-ports hold-cells hold-gap clock-power
 
 signoff:
 	@status=0; \
