@@ -127,7 +127,7 @@ proc touch_inst {inst} {
 }
 
 set new_insts {}
-set report [dict create skew_swaps 0 tile_swaps 0 hold_swapped 0 slew_swapped 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
+set report [dict create skew_swaps 0 tile_swaps 0 sram_swaps 0 hold_swapped 0 slew_swapped 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
 
 # =============================================================================
 # Clock skew
@@ -664,6 +664,83 @@ for {set round 0} {$round < 6} {incr round} {
 }
 dict set report hold_swapped $hold_swapped
 
+# =============================================================================
+# SRAM clock
+# =============================================================================
+
+# The SRAM's branch leads the registers, so that its inputs need no hold
+# buffers, and its read data then reaches registers early. In run top-route-6
+# seven read paths missed hold at SS by up to 9.2 ps with no cell between the
+# SRAM's pin and the register to swap. The branch's own buffers (each feeding
+# only the next, up from the SRAM's driver, which is left for its slew) then
+# move one Vt step slower at a time, while the SRAM's input hold and its read
+# paths' setup keep their targets.
+set sram_name u_control.u_scheduler.u_table.u_ram
+set sram [$block findInst $sram_name]
+if {$sram eq "NULL"} {
+  error "eco_route: SRAM instance $sram_name not found"
+}
+
+proc sram_worst {min_max from_to} {
+  set cells [get_cells $::sram_name]
+  set paths [find_timing_paths -path_delay $min_max $from_to $cells -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "eco_route: no $min_max path $from_to $::sram_name"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set sram_chain {}
+set net [[$sram findITerm clk] getNet]
+for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  set driver [$net getFirstOutput]
+  set sinks [lmap pin_term [$net getITerms] {
+    expr {[$pin_term isInputSignal] ? $pin_term : [continue]}
+  }]
+  if {$driver eq "NULL" || [llength $sinks] != 1} {
+    break
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    break
+  }
+  lappend sram_chain $inst
+  set net [[$inst findITerm A] getNet]
+}
+set sram_chain [lrange $sram_chain 1 end]
+puts "eco_route: SRAM branch [join [lmap inst $sram_chain {$inst getName}]]"
+
+fresh_timing
+set sram_swaps 0
+foreach step {SL L} {
+  foreach inst $sram_chain {
+    set read_hold [sram_worst min -from]
+    if {$read_hold >= $hold_target} {
+      break
+    }
+    set name [[$inst getMaster] getName]
+    if {![regsub "_ASAP7_75t_${step}\$" $name [dict get {SL _ASAP7_75t_L L _ASAP7_75t_R} $step] slower]} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $slower]
+    fresh_timing
+    set input_hold [sram_worst min -to]
+    set read_setup [sram_worst max -from]
+    if {$input_hold < $hold_target || $read_setup < $setup_target} {
+      $inst swapMaster [$db findMaster $name]
+      fresh_timing
+      puts [format "eco_route: SRAM branch %s stays %s, input hold %.1f ps, read setup %.1f ps" \
+        [$inst getName] $name $input_hold $read_setup]
+      continue
+    }
+    puts [format "eco_route: SRAM branch swaps %s %s -> %s, read hold %.1f ps before" \
+      [$inst getName] $name $slower $read_hold]
+    incr sram_swaps
+  }
+}
+puts [format "eco_route: SRAM read hold %.1f ps after %d branch swaps" [sram_worst min -from] $sram_swaps]
+dict set report sram_swaps $sram_swaps
+
 # Each buffer goes next to the endpoint and feeds it alone; a second one goes
 # in front of the first where one is not enough.
 fresh_timing
@@ -838,7 +915,8 @@ dict set report tile_swaps $tile_swaps
 puts "eco_route: $report"
 if {[dict size $changed_nets] == 0} {
   if {[dict get $report setup_swapped] == 0 && $skew_swaps == 0 && $tile_swaps == 0
-      && [dict get $report hold_swapped] == 0 && [dict get $report slew_swapped] == 0} {
+      && [dict get $report hold_swapped] == 0 && [dict get $report slew_swapped] == 0
+      && [dict get $report sram_swaps] == 0} {
     puts "eco_route: nothing changed, the database stands"
   } else {
     puts "eco_route: swaps only, the routing stands"
