@@ -19,7 +19,7 @@ are handed off.
 each file, the database or sign-off output it was copied or written from, the
 run, the sign-off verdict, the commit and the sha256. The target fails when a
 database is not the one that a sign-off run judged. The runs must be named,
-for example ``make views TILE_RUN=tile-route-6 TOP_RUN=top-route-5b``. The
+for example ``make views TILE_RUN=tile-route-7 TOP_RUN=top-route-6``. The
 files of each level are listed in the following table.
 
 =================================  ===============================================================
@@ -91,11 +91,11 @@ table. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
 ============  ====================  ===========  ==========  ============
 Port          ``func``              ``shift``    Pin (SS)    Pin (FF)
 ============  ====================  ===========  ==========  ============
-``clk``       941 ps (1.0625 GHz)   10 ns        15.42 fF    15.92 fF
-``ring_clk``  5 ns (200 MHz)        10 ns        10.37 fF    11.36 fF
+``clk``       941 ps (1.0625 GHz)   10 ns        17.86 fF    18.35 fF
+``ring_clk``  5 ns (200 MHz)        10 ns        10.51 fF    11.50 fF
 ============  ====================  ===========  ==========  ============
 
-The pin capacitances come from the top's timing views of run top-route-5b.
+The pin capacitances come from the top's timing views of run top-route-6.
 Both clock pins were timed with a ``BUFx4_ASAP7_75t_L`` driver with a
 transition of 0, and the clock-pin slew limit of sign-off is 60 ps at TT.
 
@@ -107,21 +107,21 @@ so the chip's tree must reach ``clk`` earlier than the chip registers on the
 other end of each port by the macro's mean insertion delay, and ``ring_clk``
 earlier than the ring's registers by its own. Any difference between the two
 ends counts against the budgets of section 2. The register latencies of run
-top-route-5b, the release run (``make clock-report``, ``func``, the flow's
+top-route-6, the release run (``make clock-report``, ``func``, the flow's
 final parasitics), are given in the following table.
 
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``clk``       SS      529.7     553.6      571.3     41.5
-``clk``       TT      421.9     436.8      458.1     36.2
-``clk``       FF      359.8     375.1      405.3     45.5
-``ring_clk``  SS      136.3     138.9      141.5     5.2
-``ring_clk``  TT      104.4     107.5      110.8     6.4
-``ring_clk``  FF      87.7      91.4       95.2      7.5
+``clk``       SS      519.1     540.0      561.1     42.0
+``clk``       TT      416.1     430.7      457.1     41.1
+``clk``       FF      362.1     373.8      404.8     42.7
+``ring_clk``  SS      136.3     139.5      143.8     7.5
+``ring_clk``  TT      104.5     108.0      112.8     8.3
+``ring_clk``  FF      87.8      91.8       97.2      9.4
 ============  ======  ========  =========  ========  =========
 
-The top's timing views of run top-route-5b (``make views``) carry the
+The top's timing views of run top-route-6 (``make views``) carry the
 clock-tree arcs given in the following table, rise values. Each is the
 earliest or latest register latency of its clock without a driver on the
 clock port, the tiles' registers counted at their clock pin plus their own
@@ -132,9 +132,9 @@ in the table above. The clock report's figures include the port's
 ======  ===========================  ===========================
 Corner  ``clk`` rise, min/max (ps)   ``ring_clk`` rise, min/max
 ======  ===========================  ===========================
-SS      487.8 / 565.6                116.0 / 120.7
-TT      388.3 / 451.2                92.1 / 98.1
-FF      331.4 / 395.0                79.7 / 87.0
+SS      480.4 / 549.2                115.7 / 122.6
+TT      384.9 / 440.5                92.0 / 99.9
+FF      328.4 / 393.8                79.5 / 88.7
 ======  ===========================  ===========================
 
 4 Reset
@@ -168,8 +168,8 @@ the register back. The passing bus has no reset and is stopped by neither.
 
 The macro has 9 full-scan chains on its west edge. The chains of rows 0 to 7
 pass through the four tiles of one column, north to south, entering the first
-tile straight from their input pins. The lengths of run top-route-5b (tiles of
-tile-route-6), which ``make scan-sim`` shifted through, are given in the
+tile straight from their input pins. The lengths of run top-route-6 (tiles of
+tile-route-7), which ``make scan-sim`` shifted through, are given in the
 following table.
 
 =====  ============  ==========  ===========  =========
@@ -230,9 +230,9 @@ following table.
 ==================  =========  ====================================  ===================
 Part                Share      Measured                              Run
 ==================  =========  ====================================  ===================
-top, bumps to tile  1.6%       1.11% on VDD, 1.09% on VSS            top-route-5b
+top, bumps to tile  1.6%       1.17%                                 top-route-6
 supply pins
-tile                0.4%       0.22%                                 tile-route-6
+tile                0.4%       0.22%                                 tile-route-7
 ==================  =========  ====================================  ===================
 
 The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of the workload (one pair every
@@ -241,34 +241,33 @@ The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of t
 8 Release figures
 =================
 
-Release 1.2 is the release run recorded in the run record (tile-route-6 and
-top-route-5b, with the flow files of commit ``e891a12``). Run top-route-5b
-is the routed database of top-route-5 with the ECO of commit ``fc6d12e``.
-Both levels signed off, and ``make signoff`` passed with the project's own
-checks. Its figures are given in the following table.
+Release 1.3 is the release run recorded in the run record (tile-route-7 and
+top-route-6, with the flow files of commit ``406a0a2``). Both levels signed
+off, and each of the project's own checks passed. Its figures are given in
+the following table.
 
 ================================  ===========================================  ==================================
 Figure                            Value                                        Run
 ================================  ===========================================  ==================================
-Sign-off verdict, tile            PASS                                         tile-route-6
-Sign-off verdict, top             PASS                                         top-route-5b
-Setup WNS, tile, func SS          +4.0 ps                                      tile-route-6, sign-off
-Hold WNS, tile, FF                +6.5 ps                                      tile-route-6, sign-off
-Setup WNS, top, func SS           +10.2 ps                                     top-route-5b, sign-off
-Hold WNS, top, FF                 +3.7 ps                                      top-route-5b, sign-off
-Hold WNS, top, TT                 +8.1 ps                                      top-route-5b, sign-off
-Flat timing                       setup +4.0 ps SS; hold +8.1 TT, +3.7 ps FF   top-route-5b, ``make flat-timing``
-Register skew, top                41.5 ps SS, 36.2 ps TT, 45.5 ps FF           top-route-5b, ``make clock-report``
-Tile clock offsets                -18.9 to +16.2 ps at SS, TT and FF           top-route-5b, ``make clock-report``
-Accumulator-file ports            worst +41.0 ps setup, +44.8 ps hold          tile-route-6, ``make acc-ports``
-Power, workload                   184.4 mW                                     top-route-5b, sign-off
-Power, tile alone                 9.92 mW                                      tile-route-6, sign-off
-Static IR drop                    1.11% VDD, 1.09% VSS; tile 0.22%             top-route-5b, tile-route-6
-DRC                               clean at both levels                         tile-route-6, top-route-5b
-Placed cells                      467,929 (16 x 27,374 + 29,945)               tile-route-6, top-route-5b
-Die                               384.48 x 380.70 um                           top-route-5b, sign-off
-Wire length, top                  680,612 um                                   top-route-5b, sign-off
-Pair rate, passing latency        272 cycles, 2 cycles                         top-route-5b, bench
+Sign-off verdict, tile            PASS                                         tile-route-7
+Sign-off verdict, top             PASS                                         top-route-6
+Setup WNS, tile, func SS          +4.0 ps                                      tile-route-7, sign-off
+Hold WNS, tile, FF                +6.8 ps                                      tile-route-7, sign-off
+Setup WNS, top, func SS           +14.7 ps                                     top-route-6, sign-off
+Hold WNS, top, FF                 +2.5 ps                                      top-route-6, sign-off
+Hold WNS, top, TT                 +10.5 ps                                     top-route-6, sign-off
+Flat timing                       setup +4.0 ps SS; hold +10.5 TT, +2.5 ps FF  top-route-6, ``make flat-timing``
+Register skew, top                42.0 ps SS, 41.1 ps TT, 42.7 ps FF           top-route-6, ``make clock-report``
+Tile clock offsets                -19.4 to +15.6 ps at SS, TT and FF           top-route-6, ``make clock-report``
+Accumulator-file ports            worst +45.1 ps setup, +43.7 ps hold          tile-route-7, ``make acc-ports``
+Power, workload                   163.4 mW                                     top-route-6, sign-off
+Power, tile alone                 8.70 mW                                      tile-route-7, sign-off
+Static IR drop                    1.17%; tile 0.22%                            top-route-6, tile-route-7
+DRC                               clean at both levels                         tile-route-7, top-route-6
+Placed cells                      463,473 (16 x 27,314 + 26,449)               tile-route-7, top-route-6
+Die                               384.48 x 380.70 um                           top-route-6, sign-off
+Wire length, top                  671,252 um                                   top-route-6, sign-off
+Pair rate, passing latency        272 cycles, 2 cycles                         top-route-6, bench
 ================================  ===========================================  ==================================
 
 9 Open items

@@ -1078,8 +1078,8 @@ groups get a buffer for each far group. The SRAM's clock leads the
 registers that write it by about 120 ps at SS, so that its 50 ps input hold
 needs no buffers, as review finding B4 requires.
 
-The register latency that results is about 554 ps at SS in run
-top-route-5, after the ECO's trim below, with the tile branch and the latest
+The register latency that results is 519 to 561 ps at SS in run
+top-route-6, after the ECO's trim below, with the tile branch and the latest
 register leaves setting it.
 
 The balancing pass works from placement estimates, and the routed tree
@@ -1104,21 +1104,41 @@ reference, the mean clock arrival, is read on the final tree.
 The same rounds mend the last setup, hold and slew misses, in the flow by
 threshold-voltage swaps only, which keep every footprint and wire: cells of
 a failing setup path move to SLVT where their hold slack allows, until each
-endpoint is at +4 ps at SS (+12 ps on paths from input ports, which flat
-timing read 6.4 ps worse than the ECO's own session in run top-route-5);
-cells of a failing hold path and its launching flop move to a slower Vt
-where their setup slack allows, the port paths through them keeping their
-own target, until each hold endpoint is at +4 ps at FF;
-the driver
-of a net over 300 ps of slew moves to SLVT. Input ports carry a 16 ps hold
-margin in the flow's SDC (a minimum input delay of -16 ps, 0 in sign-off's
-modes and in the timing views), because flat timing counts the tiles'
-registers into the mean clock arrival and reads these paths up to 12 ps
-worse at FF than the top's own timing. The script's route mode can also take
+endpoint is at +4 ps at SS. Cells of a failing hold path and its launching
+flop move to a slower Vt where their setup slack allows, until each hold
+endpoint is at +4 ps at FF, and where the SRAM's read paths still miss hold,
+the SRAM branch's own buffers move one Vt step slower, nearest the SRAM
+first, while its input hold and read setup keep their targets. The driver of
+a net over 300 ps of slew moves to SLVT. Flat timing times the ports against
+the same reference as the top's own timing (the register nearest the mean
+of the top's registers), so the ports need no margin of their own. The
+script's route mode can also take
 hold buffers out of setup paths, put delay buffers in and size drivers up,
 and then routes the changed nets again; its detailed route on the routed top
 checks the whole die (about 25 minutes a pass) and stopped with DRT-1231, so
 the flow does not use it.
+
+9.8 Tile clock tree and hold repair
+-----------------------------------
+
+The tile's tree builder runs without its latency balancer, and a balancing
+pass then delays every register leaf that lies more than 15 ps early
+against the latest leaf at SS. Each balancing buffer is the weakest of
+``BUFx2`` to ``BUFx24`` whose delay leaves no leaf more than 5 ps past the
+target, with the clock pins' slew under 45 ps at SS, so that a small
+shortfall costs a small buffer.
+
+Both levels repair hold after the tree and after global routing to 10 ps
+beyond the SDC's 8 ps of hold uncertainty, with the library's hold delay
+cells (``HB1xp67`` to ``HB4xp67``) allowed in those repairs only. The
+margin covers the flow's estimates at the two repairs, which can be
+optimistic against sign-off's extracted timing. On the tile of run
+tile-route-7 the global-route estimate was at most 9.0 ps optimistic at FF
+(6.0 ps at the 1% point, 5.8 ps among the endpoints that it left under
+15 ps), and the flow's final extraction equalled sign-off's.
+At the top the routed ECO's clock-tree swaps move arrivals after the last
+repair, and the routed ECO's hold swaps mend what the margin leaves.
+``make hold-gap`` repeats the measurement on any build.
 
 10 Verification
 ===============

@@ -39,6 +39,9 @@ top-route-5        detail route  -22.6   \-       \-      0         0      \-   
 top-route-5        ECO sign-off  2.5     0.0      3.7     0         0      29,945  4,821
 top-route-5b       ECO sign-off  10.2    0.0      3.7     0         0      29,945  4,821
 top-grt-6          global route  0.7     0.0      \-      0         \-     \-      \-
+tile-route-7       sign-off      4.0     0.0      8.4     0         0      27,314  3,998
+tile-route-8       sign-off      9.4     0.0      12.0    0         0      27,146  3,981
+top-route-6        ECO sign-off  14.7    0.0      2.5     0         0      26,449  4,590
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
@@ -58,6 +61,10 @@ clone, with the tile's stages of tile-route-6 standing
 database taken through the GDS stage again with a new ECO
 (`release-1.2 <release-1.2.rst>`_). top-grt-6 is a trial of the top's hold
 repair, stopped after global routing; its WNS is the flow's own.
+tile-route-7 and top-route-6 rebuilt the engine from synthesis on a new
+machine (`release-1.3 <release-1.3.rst>`_); tile-route-8 is a trial of the
+tile with a 4 ps hold margin that the top does not use (its hold at FF is
++1.1 ps, against +6.8 ps for tile-route-7).
 
 2 Records
 =========
@@ -80,3 +87,4 @@ The records below give the cause and the fix of each decision.
 - `release-1.1 (tile-route-6, top-route-5) <release-1.1.rst>`_
 - `release-1.2 (tile-route-6, top-route-5b) <release-1.2.rst>`_
 - `top-grt-6 <top-grt-6.rst>`_
+- `release-1.3 (tile-route-7, top-route-6, trial tile-route-8) <release-1.3.rst>`_

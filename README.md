@@ -10,12 +10,12 @@ pairs that share a sequence and are not wholly above the causal diagonal. The
 engine is hardened in ASAP7 at 941 ps (1.0625 GHz) at SS as 16 copies of one
 macro-free tile (`abw_tile`) under a top level (`serchio_abw`).
 
-![Top level after routing, run top-route-5](doc/top_layout.png)
+![Top level after routing, run top-route-6](doc/top_layout.png)
 
-The picture shows M5 and M7 of `serchio_abw` after detailed routing (run
-top-route-5, whose routing top-route-5b keeps): the 4 x 4 tile array, whose
-M5 shows in purple, and the column buses on M7 (olive) that run from the
-north band down over tile rows 0 to 2.
+The picture shows M5 and M7 of `serchio_abw` after detailed routing and the
+ECO (run top-route-6): the 4 x 4 tile array, whose M5 shows in purple, and
+the column buses on M7 (olive) that run from the north band down over tile
+rows 0 to 2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the design
@@ -23,54 +23,57 @@ review is [doc/design_review.rst](doc/design_review.rst) and the integration
 guide is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/README.rst).
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is the release run recorded in
-[runs/release-1.2.rst](runs/release-1.2.rst). The top's routed database of
-run top-route-5 went through the GDS stage again with the ECO of commit
-`fc6d12e` (run top-route-5b), the tile's stages of tile-route-6 standing,
-and `make signoff` then ran at both levels in both modes with the project's
-own checks, from the flow files of commit `e891a12`.
+Release 1.3 is the release run recorded in
+[runs/release-1.3.rst](runs/release-1.3.rst). Both levels were built from
+synthesis on a new machine with the flow of commit `406a0a2` (tile-route-7,
+and top-route-6 on its views). The hold repair may use the library's delay
+cells, the tile's clock balancing fits each buffer to its leaf's shortfall,
+flat timing keeps the top's own port reference so that the ports need no
+margin of their own, and the routed ECO mends the SRAM's read hold.
 
-- `abw_tile` (run tile-route-6): **SIGNOFF PASS**, 27 checks, inside the
-  frozen outline.
-- `serchio_abw` (run top-route-5b): **SIGNOFF PASS**, 29 checks, inside the
-  frozen outline. Setup is +10.2 ps at SS, hold +3.7 ps at FF.
+- `abw_tile` (run tile-route-7): **SIGNOFF PASS**, 27 checks, inside the
+  frozen outline. 8.70 mW, against 9.92 mW in release 1.2.
+- `serchio_abw` (run top-route-6): **SIGNOFF PASS**, 29 checks, inside the
+  frozen outline. Setup is +14.7 ps at SS, hold +2.5 ps at FF, and the
+  engine takes 163.4 mW in the workload, against 184.4 mW.
 - Project checks: `bumps`, `reset-sim`, `scan-sim`, `check-floorplan`,
-  `vt-share`, `clock-report`, `flat-timing` and `acc-ports` pass, and
-  `make signoff` passes as a whole.
+  `vt-share`, `clock-report`, `flat-timing`, `acc-ports`, `hold-cells`,
+  `hold-gap` and `clock-power` pass, each run on its own.
+  `make signoff` was not run as a whole for this release.
 
 ## Targets and results
 
 The following table sets each target of the specification against the
-figure of the release run (tile-route-6 and top-route-5b, inputs of commit
-`e891a12`) and the check that gave it. Timing is sign-off's, at SS for setup,
+figure of the release run (tile-route-7 and top-route-6, inputs of commit
+`406a0a2`) and the check that gave it. Timing is sign-off's, at SS for setup,
 with 5% derates and 28 ps of uncertainty.
 
 | Target | Specification | Measured | Check | Result |
 |---|---|---|---|---|
-| Core clock, tile | 941 ps | setup +4.0 ps, hold +6.5 ps at FF | sign-off `slack` | closed |
-| Core clock, top | 941 ps | setup +10.2 ps; hold +3.7 ps at FF, +8.1 ps at TT | sign-off `slack` | closed |
-| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +8.1 ps at TT, +3.7 ps at FF, both modes | `make flat-timing` | closed |
+| Core clock, tile | 941 ps | setup +4.0 ps, hold +6.8 ps at FF | sign-off `slack` | closed |
+| Core clock, top | 941 ps | setup +14.7 ps; hold +2.5 ps at FF, +10.5 ps at TT | sign-off `slack` | closed |
+| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +10.5 ps at TT, +2.5 ps at FF, both modes | `make flat-timing` | closed |
 | Chain-input false path | proven | every path from `scan_in[0..7]` ends at a scan input held by SE = 0 in `func` (8 of 8), all live in `shift` | `make flat-timing` | closed |
-| Accumulator-file ports | single-cycle, no exceptions | worst +41.0 ps setup, +44.8 ps hold, no exception on the file | `make acc-ports` | closed |
-| Register skew | 5% of the period (47 ps) | tile 30.2 ps; top 41.5 ps at SS, 36.2 ps at TT, 45.5 ps at FF | `make clock-report` | closed |
-| Tile clock offset | within 30 ps of the top's register mean | every tile within -18.9 to +16.2 ps at SS, TT and FF | `make clock-report` | closed |
-| Clock-pin slew | 60 ps at TT | tile 21 ps, top 29 ps | sign-off `clocks` | closed |
+| Accumulator-file ports | single-cycle, no exceptions | worst +45.1 ps setup, +43.7 ps hold, no exception on the file | `make acc-ports` | closed |
+| Register skew | 5% of the period (47 ps) | tile 27.6 ps at SS; top 42.0 ps at SS, 41.1 ps at TT, 42.7 ps at FF | `make clock-report` | closed |
+| Tile clock offset | within 30 ps of the top's register mean | every tile within -19.4 to +15.6 ps at SS, TT and FF | `make clock-report` | closed |
+| Clock-pin slew | 60 ps at TT | tile 30 ps, top 29 ps | sign-off `clocks` | closed |
 | Slew | 320 ps at SS | no pin over the limit at either level | sign-off `electrical` | closed |
 | Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` | closed |
 | Passing-bus latency | exactly 2 cycles | 2 cycles in every run, RTL and gatesim | top bench | closed |
-| Engine size | about 430,000 placed cells | 467,929 (16 x 27,374 + 29,945) | sign-off | over by 9% |
-| Hold buffers | few, none padded | tile 654 + 152, top 4,286 + 1,364 (tree + global route) | cells named `hold*` in the databases | see open items |
-| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-6 | closed |
-| Tile utilization | 58% at start | 58.6% at floorplan, 64.7% routed | `make check-floorplan`, sign-off | closed |
+| Engine size | about 430,000 placed cells | 463,473 (16 x 27,314 + 26,449) | sign-off | over by 8% |
+| Hold buffers | release 1.3: at most 403 a tile and 2,825 at the top | tile 727, top 2,386 | `make hold-cells` | top closed, tile open |
+| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-7 | closed |
+| Tile utilization | 58% at start | 58.6% at floorplan, 64.4% routed | `make check-floorplan`, sign-off | closed |
 | Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` | closed |
 | Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` | closed |
-| SLVT share | at most 32% of cells | 15.3% tile, 6.9% top | `make vt-share` | closed |
-| Scan | full scan, chains per domain | 2 tile chains, 9 top chains of at most 8,413 flops | `make scan-sim` | closed |
+| SLVT share | at most 32% of cells | 15.4% tile, 6.7% top | `make vt-share` | closed |
+| Scan | full scan, chains per domain | 2 tile chains of 1,922 and 1,923 flops, 9 top chains of at most 8,413 flops | `make scan-sim` | closed |
 | Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` | closed |
-| Power | from the sustained workload | 184.4 mW (each tile 9.92 mW, 4.08 mW of it clock) | sign-off `power` | closed |
-| Static IR drop | 1.6% top, 0.4% tile | top 1.11% VDD, 1.09% VSS; tile 0.22% | sign-off `ir` | closed |
+| Power | from the sustained workload; release 1.3: at most 175.2 mW, tile 9.42 mW | 163.4 mW (each tile 8.70 mW, 2.94 mW of it clock) | sign-off `power` | closed |
+| Static IR drop | 1.6% top, 0.4% tile | top 1.17%, tile 0.22% | sign-off `ir` | closed |
 | DRC, LVS, routing | clean | clean at both levels | sign-off | closed |
 | Mutants | 26 of 30, and 14 of 20 in control | tile 30/30 and 20/20, top 29/30 and 18/20 | sign-off | closed |
 | Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 99.2% | sign-off | closed |
@@ -103,44 +106,46 @@ section 5.3.
 
 <!-- acc-ports begin: written by flow/scripts/acc_port_slack.tcl -->
 
-Worst slack of each accumulator-file port in ps, from run tile-route-6 (ports 0 to 3 are the lanes', read port 4 the post unit's):
+Worst slack of each accumulator-file port in ps, from run tile-route-7 (ports 0 to 3 are the lanes', read port 4 the post unit's):
 
 | Port | Setup, SS | Hold, FF | Hold, TT |
 |---|---|---|---|
-| read 0 | 100.2 | 87.1 | 122.4 |
-| read 1 | 41.0 | 81.7 | 114.9 |
-| read 2 | 58.9 | 59.3 | 85.1 |
-| read 3 | 48.7 | 74.4 | 106.4 |
-| read 4 | 489.3 | 70.7 | 103.8 |
-| write 0 | 83.5 | 54.1 | 76.9 |
-| write 1 | 89.7 | 44.8 | 67.3 |
-| write 2 | 130.2 | 47.4 | 70.8 |
-| write 3 | 54.0 | 47.6 | 71.2 |
+| read 0 | 82.8 | 82.7 | 118.1 |
+| read 1 | 46.9 | 79.9 | 112.7 |
+| read 2 | 63.2 | 55.4 | 81.2 |
+| read 3 | 45.1 | 73.7 | 105.0 |
+| read 4 | 487.0 | 70.2 | 102.3 |
+| write 0 | 91.7 | 56.0 | 78.7 |
+| write 1 | 69.0 | 43.7 | 67.2 |
+| write 2 | 123.2 | 49.8 | 74.3 |
+| write 3 | 76.0 | 46.7 | 73.2 |
 
 <!-- acc-ports end -->
 
 ## Open items
 
+- Hold cells in a tile: 727 (tile-route-7) against the target of 403 for
+  release 1.3. The delay cells mend each endpoint with one cell, so the count
+  follows the endpoints: 329 on the tile's input ports, whose capturing
+  registers lie up to 16 ps after the reference register at FF, 301 between
+  registers with no logic between them and 97 on scan paths. Trial
+  tile-route-8, with a 4 ps margin in place of 10, needed 556 and signed off
+  with hold at +1.1 ps at FF; the top was not rebuilt on it. The two attempts
+  are listed in `signoff/pending`.
+- The hold margin of 10 ps rests on the tile's measured gap (the global-route
+  estimate up to 9.0 ps optimistic at FF). At the top the measured gap (up to
+  51.5 ps, 12.0 ps at the 5% point) holds the routed ECO's clock-tree swaps,
+  so it sizes no margin there, and the ECO's hold swaps mend what is left.
 - The ECO's route mode (buffers in and out, drivers sized, the changed nets
   routed again) is scripted but not used by the flow: on the routed top its
   detailed route checks the whole die, took 24 and 23 minutes for its first
   two passes with about 500 violations left, and stopped in its third pass
   with DRT-1231 on the scan-enable pins of three flops that the ECO had not
   changed (release 1.0). Every ECO round therefore swaps Vt flavours only.
-- Hold buffers at the top: 5,650 cells (`BUFx2`), 4,286 of them from the
-  repair after the tree and 1,364 from global route, counted in the
-  database. The resizer's line at the tree step reads 2,279, and the earlier
-  top records (3,508 in top-route-4, 1,232 in top-route-3) took that line.
-  About 2,000 of them lie on paths from `op_data` and `gr_in_data`, with the
-  16 ps port margin among the causes. A trial that frees the library's delay
-  cells for the tree step's repair (run top-grt-6, stopped at global route)
-  needed 2,904 at global route, with no overflow and setup as before; the
-  flow does not use it yet.
-- Flat timing's port reference is not computed by the ECO. Its 12 ps setup
-  target for paths from input ports rests on the gap of 6.4 ps at SS that
-  flat timing showed against the ECO's own session on top-route-5's tree
-  (flat timing then read +4.0 ps). A top with another tree needs that gap
-  read again from `make flat-timing`.
+- The clock trees' own buffers are now most of the clock power: 2.15 mW of
+  the tile's 2.94 mW are its 498 `BUFx24`, and 2.1 mW of the top's 9.2 mW
+  are the 226 balancing buffers that delay the top's registers to the tile
+  branch (register latency 540 ps at SS).
 - The tile's timing views are written from the flow's constraints, which
   keep every scan arc, rather than one for each mode (the top's are written
   for `func` and `shift` apart).
@@ -148,10 +153,8 @@ Worst slack of each accumulator-file port in ps, from run tile-route-6 (ports 0 
   stamps and results of earlier stages are named by absolute path, so a
   checkout at another path runs every stage from the tile's placement on
   again, even with unchanged inputs.
-- The engine has 9% more placed cells than planned (467,929 (16 x 27,374 +
-  29,945) against about 430,000).
-- The tile's clock balancing added 0.96 mW of clock power a tile, about
-  15 mW for the engine.
+- The engine has 8% more placed cells than planned (463,473 (16 x 27,314 +
+  26,449) against about 430,000); sign-off counts 400,479 logic cells.
 - Three top mutants survive that no test can catch. `signoff/pending` lists
   them with their reasons, under keys of the project's own, and the
   specification's test plan gives the same reasons.
@@ -169,21 +172,23 @@ command:
 `make ci` runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the four-state reset
 simulation, the tile through global placement, `signoff run --early` at both
-levels and the floorplan check. A clean clone of commit `e891a12` passed it
-in 25 minutes on 8 threads beside a sign-off run (19 minutes alone for
-commit `2c56317`), with only the system paths set (no HOME, no user
-Python).
+levels and the floorplan check. A clean clone of commit `5f0bd95` passed it
+in 20 minutes on 8 threads beside a top build, with only the system paths
+set (no HOME, no user Python).
 
 `make signoff` builds both levels to GDS from a clean checkout (the tile first,
 then its views, then the top), runs `signoff run` in full at each level and
 then the project's own checks: `bumps` (the feed points agree with the grid),
 `reset-sim`, `scan-sim`, `check-floorplan`, `vt-share`, `clock-report`,
 `flat-timing` (SS setup, TT and FF hold, both modes, and the chain-input
-proof) and `acc-ports`. It fails where any of them fails. In the release run
-on 8 threads the tile took 74 minutes to its views, the top 111 minutes to
-routing (62 of them detailed routing) and 21 minutes for its GDS stage with
-the two ECO rounds; sign-off took about 10 minutes at the tile and
-46 minutes at the top. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
+proof), `acc-ports`, and the reports `hold-cells` (hold cells by path
+class), `hold-gap` (the flow's hold timing against sign-off's, endpoint by
+endpoint) and `clock-power` (clock power by part and the clock gates'
+enable duty). It fails where any of them fails. In release 1.3, on 6 to 8
+threads beside other runs, the tile took 71 minutes to its views, the top
+115 minutes to its GDS (about 60 of them detailed routing) and 24 minutes
+for its GDS stage alone with the three ECO rounds; sign-off took 14 minutes
+at the tile on 3 jobs and 37 minutes at the top on 10. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
 port table and in the views' manifest; by default they name the commit.
 
 `make views` then writes the hand-off views of both levels into
