@@ -42,6 +42,8 @@ margin of their own, and the routed ECO mends the SRAM's read hold.
   `vt-share`, `clock-report`, `flat-timing`, `acc-ports`, `hold-cells`,
   `hold-gap` and `clock-power` pass, each run on its own.
   `make signoff` was not run as a whole for this release.
+- Release 1.3's targets are met except the tile's hold cells: 727 against
+  at most 403 (see the open items and `signoff/pending`).
 
 ## Targets and results
 
