@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size: twice the tile's estimate of 26,000 cells
-cells = 52000
+# planned size: the tile's estimate of 26,000 cells
+cells = 26000
 
 # core clock at SS; scan shift at 100 MHz
 [[timing.clock]]

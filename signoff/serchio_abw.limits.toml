@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size of the top's own logic: twice its estimate of 14,000 cells
-cells = 28000
+# planned size of the top's own logic: its estimate of 14,000 cells
+cells = 14000
 
 # crossings between the core and ring clocks
 [timing]
