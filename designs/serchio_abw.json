@@ -86,6 +86,7 @@
       "+test=long_batch",
       "+test=guarded",
       "+test=ring_errors",
+      "+test=reset_ring",
       "+test=fp_special",
       "+test=fp_wide"
     ]

@@ -223,19 +223,32 @@ module abw_ring_node (
     .q   (toggle_sync)
   );
 
-  // A request waits until the core is out of reset and its acknowledge is
-  // low. When a core reset hides the outcome of a raised request, the
-  // completion toggle tells whether the access was performed.
+  // A request is raised only while the core is seen out of reset with its
+  // acknowledge low. An access that has seen the core in reset for three ring
+  // cycles, which cover the lag with which the end of a reset shows here, is
+  // settled as not performed. When a core reset hides the outcome of a raised
+  // request, the completion toggle, compared one ring cycle after the reset is
+  // seen, tells whether the access was performed.
+  localparam logic [1:0] RESET_WAIT_LAST = 2'd2;
+
+  logic       core_ready;
+  logic       wait_expired;
+  logic [1:0] wait_count_q;
+
+  assign core_ready   = core_reset_n & !acknowledge_sync;
+  assign wait_expired = (cross_state_q == CROSS_REQUEST) & !request_q & !core_reset_n &
+                        (wait_count_q == RESET_WAIT_LAST);
+
   always_comb begin
     capture_core = 1'b0;
-    capture_zero = 1'b0;
-    lost_set     = 1'b0;
+    capture_zero = wait_expired;
+    lost_set     = wait_expired;
     case (cross_state_q)
       CROSS_REQUEST: begin
         capture_core = request_q & acknowledge_sync;
       end
       CROSS_INTERRUPTED: begin
-        if (core_reset_n & !acknowledge_sync) begin
+        if (!acknowledge_sync) begin
           capture_core = toggle_sync != toggle_reference_q;
           capture_zero = toggle_sync == toggle_reference_q;
           lost_set     = toggle_sync == toggle_reference_q;
@@ -261,7 +274,10 @@ module abw_ring_node (
         end
         CROSS_REQUEST: begin
           if (!request_q) begin
-            request_q <= core_reset_n & !acknowledge_sync;
+            request_q <= core_ready;
+            if (wait_expired) begin
+              cross_state_q <= CROSS_FREE;
+            end
           end else if (acknowledge_sync) begin
             request_q     <= 1'b0;
             cross_state_q <= CROSS_RELEASE;
@@ -276,11 +292,22 @@ module abw_ring_node (
           end
         end
         default: begin
-          if (core_reset_n & !acknowledge_sync) begin
+          if (!acknowledge_sync) begin
             cross_state_q <= CROSS_FREE;
           end
         end
       endcase
+    end
+  end
+
+  // ring cycles in the request state that saw the core in reset
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      wait_count_q <= 2'd0;
+    end else if (cross_state_q != CROSS_REQUEST) begin
+      wait_count_q <= 2'd0;
+    end else if (!request_q & !core_reset_n) begin
+      wait_count_q <= wait_count_q + 2'd1;
     end
   end
 

@@ -1541,6 +1541,199 @@ module serchio_abw_tb;
   endtask
 
   // ===========================================================================
+  // Tests: ring traffic across a core reset
+  // ===========================================================================
+
+  // Reads at hop 0 and checks that the response's last word has left the
+  // node by ring cycle 16 after the read's header, however long a core reset
+  // lasts (specification, section 6.4).
+  int traffic_latency = 0;
+
+  task automatic timely_read(input logic [8:0] address, input string where, output logic [31:0] data,
+                             output bit ok);
+    ring_read(address, data, ok);
+    if (ok && int'(response_start - node_frame_start) > traffic_latency) begin
+      traffic_latency = int'(response_start - node_frame_start);
+    end
+    if (ok && int'(response_start - node_frame_start) + 2 > NODE_SPACING) begin
+      fail($sformatf("%s: response to a read of %h started %0d ring cycles after its header", where, address,
+                     response_start - node_frame_start));
+    end
+  endtask
+
+  // One round: a write to OFFSET[0x7C] at hop 0, a read of it 16 ring cycles
+  // later, then writes to further entries every 16 ring cycles while the core
+  // reset lasts, and an access in the first ring cycle after rst_n ends. The
+  // core reset falls about 2 ns after the edge of ring cycle `start` (counted
+  // from the write's first word) and lasts `length` core cycles. Every frame
+  // keeps the master's rules, so each write must be performed or reported by
+  // LOST, each read answered in time, and no frame discarded.
+  localparam logic [8:0] TRAFFIC_ADDRESS = 9'h07c;
+  localparam int         TRAFFIC_BEHIND  = 6;
+  localparam int         TRAFFIC_LEAD    = 4;
+
+  logic [31:0] traffic_stored [0:TRAFFIC_BEHIND+1];
+  int          traffic_first_cycle = 0;
+  int          traffic_not_done    = 0;
+
+  task automatic traffic_round(input int start, input int length, input bit read_after);
+    logic [31:0] update  [0:TRAFFIC_BEHIND+1];
+    bit          sent    [0:TRAFFIC_BEHIND+1];
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [31:0] status;
+    logic [8:0]  address;
+    longint      first_word;
+    realtime     reset_end;
+    bit          reset_started;
+    bit          read_ok;
+    bit          not_done;
+    bit          first_cycle;
+    bit          ok;
+    string       where;
+
+    where = $sformatf("core reset from ring cycle %0d for %0d cycles", start, length);
+    for (int i = 0; i <= TRAFFIC_BEHIND + 1; i++) begin
+      update[i] = random_word() | 32'h1;
+      if (update[i] == traffic_stored[i]) update[i] = ~update[i] | 32'h1;
+      sent[i] = 1'b0;
+    end
+    not_done      = 1'b0;
+    reset_started = 1'b0;
+    reset_end     = 0;
+
+    // the write's first word goes out in ring cycle first_word, once the
+    // spacing from the last frame allows
+    ring_idle(NODE_SPACING);
+    @(negedge ring_clk);
+    first_word = ring_cycle - 1 + TRAFFIC_LEAD;
+    fork
+      begin
+        while (ring_cycle - 1 < first_word) @(negedge ring_clk);
+        frame_words[0] = ring_header(FRAME_WRITE, 0, TRAFFIC_ADDRESS);
+        frame_words[1] = update[0][15:0];
+        frame_words[2] = update[0][31:16];
+        ring_send(3, 1'b0, 1'b1);
+        sent[0] = 1'b1;
+        timely_read(TRAFFIC_ADDRESS, where, read_value, read_ok);
+        if (!read_ok) not_done = 1'b1;
+
+        // writes behind the read while the reset has more than a frame
+        // spacing left, so that the access after it keeps the rules
+        for (int i = 1; i <= TRAFFIC_BEHIND; i++) begin
+          @(negedge ring_clk);
+          while (ring_cycle - 1 < node_frame_start + NODE_SPACING) @(negedge ring_clk);
+          if (reset_started && (rst_n || $realtime + real'(NODE_SPACING + 2) * 5.0 >= reset_end)) break;
+          address        = TRAFFIC_ADDRESS - 9'(i);
+          frame_words[0] = ring_header(FRAME_WRITE, 0, address);
+          frame_words[1] = update[i][15:0];
+          frame_words[2] = update[i][31:16];
+          ring_send(3, 1'b0, 1'b1);
+          sent[i] = 1'b1;
+        end
+
+        // the access in the first ring cycle after rst_n ends, where the
+        // spacing allows
+        wait (reset_started && rst_n);
+        @(negedge ring_clk);
+        first_cycle = ring_cycle - 1 >= node_frame_start + NODE_SPACING;
+        while (ring_cycle - 1 < node_frame_start + NODE_SPACING) @(negedge ring_clk);
+        if (first_cycle) traffic_first_cycle++;
+        address = TRAFFIC_ADDRESS + 9'd1;
+        if (read_after) begin
+          ring_read_now(address, 1'b1, value, ok);
+          if (!ok || value !== traffic_stored[TRAFFIC_BEHIND + 1]) begin
+            fail($sformatf("%s: read after the reset answered %b with %h, expected %h", where, ok, value,
+                           traffic_stored[TRAFFIC_BEHIND + 1]));
+          end
+          update[TRAFFIC_BEHIND + 1] = traffic_stored[TRAFFIC_BEHIND + 1];
+        end else begin
+          frame_words[0] = ring_header(FRAME_WRITE, 0, address);
+          frame_words[1] = update[TRAFFIC_BEHIND + 1][15:0];
+          frame_words[2] = update[TRAFFIC_BEHIND + 1][31:16];
+          ring_send(3, 1'b0, 1'b1);
+        end
+        sent[TRAFFIC_BEHIND + 1] = 1'b1;
+      end
+      begin
+        while (ring_cycle < first_word + start) @(negedge ring_clk);
+        @(posedge ring_clk);
+        #2.0;
+        @(negedge clk);
+        rst_n         = 1'b0;
+        reset_end     = $realtime + real'(length) * 0.941;
+        reset_started = 1'b1;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    ring_idle(24);
+
+    // outcomes: each write performed or reported, the read consistent with them
+    read_status(status);
+    for (int i = 0; i <= TRAFFIC_BEHIND + 1; i++) begin
+      if (!sent[i]) continue;
+      address = (i == TRAFFIC_BEHIND + 1) ? TRAFFIC_ADDRESS + 9'd1 : TRAFFIC_ADDRESS - 9'(i);
+      ring_read(address, value, ok);
+      if (i == TRAFFIC_BEHIND + 1 && value !== update[i]) begin
+        fail($sformatf("%s: the access in the first ring cycle after the reset was not performed", where));
+      end else if (value !== update[i] && value !== traffic_stored[i]) begin
+        fail($sformatf("%s: entry %h reads %h, written %h over %h", where, address, value, update[i],
+                       traffic_stored[i]));
+      end else if (value !== update[i]) begin
+        not_done = 1'b1;
+      end
+      if (i == 0 && read_ok && read_value !== value) begin
+        if (read_value === 32'h0) not_done = 1'b1;
+        else fail($sformatf("%s: read between the writes returned %h, entry holds %h", where, read_value, value));
+      end
+      traffic_stored[i] = value;
+    end
+    if (status[LOST] !== not_done) begin
+      fail($sformatf("%s: status %h, but %0s access was not performed", where, status, not_done ? "an" : "no"));
+    end
+    if ((status & ~(32'h1 << LOST)) !== (32'h1 << CORE_RESET)) begin
+      fail($sformatf("%s: status %h after traffic that keeps the rules", where, status));
+    end
+    if (not_done) traffic_not_done++;
+    clear_status();
+  endtask
+
+  task automatic test_reset_ring_traffic();
+    logic [31:0] value;
+    bit          ok;
+    int          rounds;
+
+    load_case("tile_small");
+    set_traffic(4, 0, 0, 100, 100);
+    power_up();
+    for (int i = 0; i <= TRAFFIC_BEHIND + 1; i++) begin
+      traffic_stored[i] = random_word() | 32'h1;
+      ring_write((i == TRAFFIC_BEHIND + 1) ? TRAFFIC_ADDRESS + 9'd1 : TRAFFIC_ADDRESS - 9'(i), traffic_stored[i]);
+    end
+
+    // the reset starts in each ring cycle from before the write to after the
+    // read, with the length of the failing case, and then at the minimum
+    // length and at random lengths
+    rounds = 0;
+    for (int start = -TRAFFIC_LEAD + 1; start <= 20; start++) begin
+      traffic_round(start, 418, start[0]);
+      rounds++;
+    end
+    traffic_round(3, CORE_RESET_CYCLES, 1'b0);
+    traffic_round(12, CORE_RESET_CYCLES, 1'b1);
+    traffic_round(6, CORE_RESET_CYCLES + 64 + random_below(256), 1'b1);
+    traffic_round(16, CORE_RESET_CYCLES + 64 + random_below(256), 1'b0);
+    rounds += 4;
+    $display("ring traffic across a core reset: %0d rounds, %0d with an access not performed, %0d with the access in the first ring cycle after the reset, responses up to %0d ring cycles after their read",
+             rounds, traffic_not_done, traffic_first_cycle, traffic_latency);
+    if (traffic_first_cycle < rounds / 2) fail("too few accesses in the first ring cycle after a core reset");
+    expect_register(ADDR_STATUS, 32'h0, "status after the ring traffic across core resets");
+    load_offsets();
+    run_batch("batch after ring traffic across core resets");
+  endtask
+
+  // ===========================================================================
   // Tests: ring errors and forwarding
   // ===========================================================================
 
@@ -1747,6 +1940,7 @@ module serchio_abw_tb;
     case (test_name)
       "resets":         limit_us = 200.0;
       "reset_mid_pair": limit_us = 100.0;
+      "reset_ring":     limit_us = 200.0;
       "long_batch":     limit_us = 100.0;
       default:          limit_us = 30.0;
     endcase
@@ -1769,6 +1963,7 @@ module serchio_abw_tb;
       "long_batch":     test_long_batch();
       "guarded":        test_guarded();
       "ring_errors":    test_ring_errors();
+      "reset_ring":     test_reset_ring_traffic();
       "fp_special":     test_fp_special();
       "fp_wide":        test_fp_wide();
       default:          fail("unknown test");
