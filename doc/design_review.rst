@@ -183,8 +183,10 @@ faults were found. They are listed in the following table.
      - The ring status cannot tell whether a write caught by a core reset was
        performed.
      - medium
-     - A completion toggle in the core domain, with no reset, flipped with
-       each access and synchronized to the ring clock. After an interrupted
-       access the ring side compares it and sets LOST if the access was not
-       performed (section 6.4).
-     - ``test=resets``
+     - A completion toggle in the core domain, cleared only by a ring reset,
+       flipped with each access and synchronized to the ring clock. After an
+       interrupted access the ring side compares it and sets LOST if the
+       access was not performed. An access taken while the ring side sees the
+       core in reset is settled within 3 ring cycles, so no access waits for
+       the end of a core reset (section 6.4).
+     - ``test=resets``, ``test=reset_ring``

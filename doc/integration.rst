@@ -159,9 +159,15 @@ must be reset with it and must discard every descriptor, operand beat and
 drain beat in flight, because the engine takes the next beat on ``op_`` as
 beat 0 of its first descriptor. The outputs can stay 0 for up to 8 cycles
 after ``rst_n`` is released. STATUS.CORE_RESET is set when the core leaves
-reset. A ring reset clears the ring-side status bits and leaves an access
+reset. A core reset leaves each ring access performed once or not at all,
+with STATUS.LOST set if not, and the node settles each access within the
+frame spacing however long the reset lasts, so every read is answered (with
+0 if it was not performed) and no frame that keeps the rules of section 6 is
+discarded. A ring reset clears the ring-side status bits and leaves an access
 that it caught performed at most once and unreported, so the master must read
-the register back. The passing bus has no reset and is stopped by neither.
+the register back; for a START, STATUS.BUSY at 1, or the batch's descriptors
+on ``fd_``, show that it was accepted. The passing bus has no reset and is
+stopped by neither.
 
 5 Scan
 ======
@@ -201,19 +207,31 @@ netlists. The chains are stitched after placement, so the RTL ties
 The macro is one node of the core's register ring (interface document,
 sections 4 to 6). The master must keep the following rules:
 
-- Frames to this node start at least 16 ring cycles apart.
+- Frames to this node start at least 16 ring cycles apart at the ``func``
+  clock periods.
 - Only one read is outstanding on the whole ring, and the master sends no
   frame until its response has returned.
 - Valid is continuous within a frame and low for at least one cycle between
   frames.
 - OFFSET, CONTROL and SEQ_COUNT are written only while STATUS.BUSY is 0. A
   refused access sets STATUS.DROPPED.
-- After a ring reset, and when STATUS.LOST is set, the master reads back the
-  register that it last accessed.
+- After a ring reset the master reads back the register that it last
+  accessed. For a START, STATUS.BUSY at 1, or the batch's descriptors on
+  ``fd_``, show that it was accepted.
+- Several accesses can meet one core reset, and each that is not performed
+  sets STATUS.LOST, which stays set until cleared. The master therefore
+  keeps the accesses that it has sent since its last STATUS read that showed
+  LOST at 0. When a STATUS read shows LOST at 1, it clears LOST, reads back
+  each register written since then and writes again each that differs, and
+  repeats each read answered with 0. A START counts as accepted only where
+  STATUS.BUSY or descriptors on ``fd_`` show it, and STATUS.CORE_RESET at 1
+  also shows that SEQ_COUNT and PAIR_COUNT were cleared.
 
-A write or read takes about 30 ns through the crossing, and about 40 ns when
-both synchronizers resolve a cycle late. A node forwards each frame in 2 ring
-cycles and never stalls the ring.
+A write or read takes about 30 ns through the crossing, and 40 ns when both
+synchronizers resolve a cycle late. A read's response has left the node by
+the end of ring cycle 16, counting the read's header as cycle 0, also when a
+core reset meets the read. A node forwards each frame in 2 ring cycles and
+never stalls the ring.
 
 7 Power
 =======

@@ -105,7 +105,9 @@ low for any number of cycles, which only delays the walk.
 The engine sends 32 beats for each pair, in descriptor order. ``dr_ready`` can
 be held low for any number of cycles, and no result is lost or repeated. A long
 stall holds back the next pair's last round, then the operand input and the
-descriptors.
+descriptors. With ``dr_ready`` at 1, the 8 beats of a tile row leave on
+consecutive cycles, with 3 idle cycles before the next tile row, so the 32
+beats of a pair span 41 cycles, also after a long stall.
 
 3.5 Ports during reset
 ----------------------
@@ -184,8 +186,8 @@ the master.
 The master must keep the following rules, and section 4.4 gives what a node
 does when they are broken:
 
-- Frames to one node start at least 16 ring cycles apart (specification,
-  section 6.4).
+- Frames to one node start at least 16 ring cycles apart at the ``func``
+  clock periods (specification, section 6.4).
 - Only one read is outstanding on the whole ring. After a read the master sends
   no frame until the response has returned.
 - Valid is continuous within a frame and low for at least one cycle between
@@ -202,19 +204,27 @@ gets no response.
 Case                                                          Status bit
 ============================================================  ===================
 taken frame shorter or longer than its type requires          none
-frame taken while the previous access is in progress          STATUS.OVERRUN
-(crossing or response)
-frame whose first word arrives while the node is sending a    STATUS.COLLISION
-response (not forwarded either)
-reserved frame with hop count 0                               none
+write or read with hop count 0, whatever its length, whose    STATUS.OVERRUN
+header arrives while the previous access is in progress (in
+the crossing, or its response waiting to be sent)
+frame of any type whose header is on ``ring_in_data`` from 2  STATUS.COLLISION
+ring cycles before the header of the node's response is on
+``ring_out_data`` until the response's second word is there
+(not forwarded either)
+reserved frame with hop count 0, also during an access        none
 ============================================================  ===================
+
+Each discarded frame sets at most one bit: a frame in the window of a
+response sets COLLISION alone. A frame whose header arrives together with the
+response's last word is taken or forwarded as usual.
 
 While the node is in reset, ``ring_out_valid`` is 0 and arriving frames are
 lost. After ``ring_rst_n`` is released the node neither takes nor forwards
 anything until it has seen ``ring_in_valid`` at 0, so it cannot take the tail
-of a frame for a header. A ``ring_in_valid`` of 0 sampled at the last reset
-edge counts, and a frame that starts in the first cycle after the release is
-then taken.
+of a frame for a header. The first rising edge of ``ring_clk`` that samples
+``ring_rst_n`` high is still a reset edge. A frame whose header is sampled at
+it is ignored whole, and a ``ring_in_valid`` of 0 sampled at it lets a frame
+whose header is sampled at the next edge be taken.
 
 5 Registers
 ===========
@@ -234,8 +244,9 @@ Address           Name            Access             Reset     Content
 0x100             CONTROL         W, guarded         none      bit 0 START starts a batch, reads return 0
 0x101             SEQ_COUNT       R/W, guarded       0         bits 8:0, sequence count N (0 to 256)
 0x102             STATUS          R, W1C             below     status bits, section 5.2
-0x103             PAIR_COUNT      R                  0         bits 15:0, pairs issued in the current or last
-                                                               batch, cleared by an accepted START
+0x103             PAIR_COUNT      R                  0         bits 15:0, descriptors transferred on ``fd_`` in
+                                                               the current or last batch, cleared by an
+                                                               accepted START
 others            none            none               none      reads return 0, writes are ignored
 ================  ==============  =================  ========  ===============================================
 
@@ -277,28 +288,38 @@ OFFSET, CONTROL and SEQ_COUNT are guarded because the scheduler reads them
 during a batch. Whether the engine is busy is decided when the core performs
 the access. While BUSY is 1, a write to a guarded register is dropped and
 sets DROPPED, whatever its data, and a read of OFFSET returns 0 and sets
-DROPPED. A read of SEQ_COUNT returns its value.
+DROPPED. A read of SEQ_COUNT returns its value. A read of CONTROL returns 0
+and sets no bit.
 
 5.4 Accesses and the core reset
 -------------------------------
 
 When a core reset catches an access whose request has been raised, the access
 is performed once or not at all, and not after the reset. The node settles it
-when it sees the core out of reset with acknowledge at 0. If the completion
-toggle has changed, the access was performed, and a read is answered with the
-data that the core read. Otherwise LOST is set, and a read is answered with
-data 0.
+one ring cycle after it sees the reset. If the completion toggle has changed,
+the access was performed, and a read is answered with the data that the core
+read. Otherwise LOST is set, and a read is answered with data 0.
 
-An access that the node takes while it sees the core in reset waits for the end
-of the reset and is then performed, so the response to such a read comes only
-after the reset. Frames taken by the node meanwhile find the crossing busy
-(OVERRUN). The node sees a core reset start and end a few ring cycles late.
-CORE_RESET shows that a core reset happened, and the handshake behind this is
-described in the specification, section 6.4.
+An access that the node takes while it sees the core in reset waits at most 3
+ring cycles for the end of the reset to show. If it shows, the access is
+performed. If not, the access is not performed, LOST is set, and a read is
+answered with data 0. The node sees a core reset start and end a few ring
+cycles late, and a write or read whose first word is on ``ring_in_data`` in the
+first ring cycle after the first edge of ``clk`` that samples ``rst_n`` high is
+performed.
+
+So the node settles every access within the frame spacing of section 4.3,
+however long a core reset lasts: no frame that keeps the master's rules finds
+it busy, and a read's response has left the node by the end of ring cycle 16,
+counting the cycle of the read's header as cycle 0. The specification, section 6.4, derives these
+bounds. Several accesses can meet one core reset, and LOST stays set from the
+first that is not performed until the master clears it. CORE_RESET shows that
+a core reset happened.
 
 A ring reset that catches an access leaves it performed at most once and
 unreported, and a read gets no response. The master reads the register back to
-find out.
+find out. For a START, STATUS.BUSY at 1, or the batch's descriptors on
+``fd_``, show that it was accepted.
 
 6 Requests that meet
 ====================
@@ -327,14 +348,22 @@ STATUS read and the end of a batch     BUSY as it stands in the cycle in which t
 two ring accesses to the core-side     Performed one at a time, in the order in which the     ``ring_errors``
 registers                              node took them. A frame taken while an access is in
                                        progress is discarded (OVERRUN).
-ring frame and a response being sent   The frame is discarded whole, and COLLISION is set.    ``ring_errors``
-by the node                            The response leaves intact.
+ring frame and a response being sent   A frame whose header is on ``ring_in_data`` from 2     ``ring_errors``
+by the node                            ring cycles before the response's header is on
+                                       ``ring_out_data`` until its second word is there is
+                                       discarded whole and sets COLLISION alone. A write or
+                                       read at hop count 0 before that window, while the
+                                       response waits, sets OVERRUN alone. The response
+                                       leaves intact, and a frame whose header arrives with
+                                       its last word is taken or forwarded.
 response and a frame being forwarded   The response waits until the forwarded frame ends.     ``ring_errors``
                                        This needs a frame behind a read, which the master's
                                        rules exclude.
-ring access and a core reset           Performed once or not at all, LOST set if not          ``resets``
-                                       (section 5.4). An access taken after the reset ends
-                                       is performed.
+ring access and a core reset           Performed once or not at all, LOST set if not, and     ``resets``,
+                                       settled within the frame spacing however long the      ``reset_ring``
+                                       reset lasts: a read is answered with its data, or
+                                       with 0 and LOST (section 5.4). An access whose first
+                                       word follows the end of the reset is performed.
 ring access and a ring reset           Performed at most once, not reported. A read is        ``resets``,
                                        answered with its data before the reset or not at      ``ring_errors``
                                        all. The completion toggle is cleared, not flipped.

@@ -150,8 +150,9 @@ b mod 8    Word   Content
 Entry s (s = 0 to 255) of the offset table holds end(s), the cumulative end
 offset of sequence s. Sequence s therefore holds tokens start(s) to end(s) - 1,
 with start(0) = 0 and start(s) = end(s - 1). Only bits 16:0 of an entry are
-used. Software must keep the entries non-decreasing and at most 65,536, and
-zero-length sequences are allowed. The engine does not check these rules.
+used. Software must keep bits 16:0 of entries 0 to N - 1 non-decreasing and at
+most 65,536. Bits 31:17 and the entries from N on are not used. Zero-length
+sequences are allowed. The engine does not check these rules.
 
 The sequence count N is held in SEQ_COUNT (0 to 256). The total length of the
 batch is total = end(N - 1), or 0 when N = 0. A batch with N = 0 or total = 0
@@ -645,24 +646,71 @@ the outcome of each error are given in the interface document, sections 4 to
   no reset, stable while request is 1.
 - The core side performs the access when it sees the synchronized request, and
   returns read data in a register with no reset, held while acknowledge is 1.
-- The ring side raises no request while it sees the core in reset, so an
-  access taken then waits for the end of the reset.
+- The ring side raises a request only while it sees the core out of reset
+  with acknowledge at 0. An access that it takes while it sees the core in
+  reset waits at most 3 ring cycles for the end of the reset to show. If the
+  core still shows in reset, the access is settled as not performed:
+  STATUS.LOST is set and a read is answered with 0.
 - Each side observes the other side's reset through an ``abw_sync``. After its
   own reset or the other side's, it takes part in no transfer until it has seen
   the other side's request or acknowledge at 0. An access is therefore not
   performed twice, nor after the core reset that caught it.
-- A completion toggle in the core domain, with no reset, flips in the cycle in
-  which an access is performed, and is synchronized to the ring clock. When a
-  core reset catches a raised request, the ring side waits until it sees the
-  core out of reset with acknowledge at 0 and compares the toggle with its
-  value when the request was raised. A changed toggle means that the access was
-  performed, and a read returns the data held by the core side. An unchanged
-  toggle means that it was not, so STATUS.LOST is set and a read returns 0.
+- A completion toggle in the core domain, cleared only by a ring reset, flips
+  in the cycle in which an access is performed, and is synchronized to the ring
+  clock. When a core reset catches a raised request, the ring side drops the
+  request as soon as it sees the reset, and in the next ring cycle compares the
+  toggle with its value when the request was raised. The core performs nothing
+  once its last reset stage is low, so the toggle stops no later than the
+  reset that the ring side has seen, and the extra ring cycle lets the toggle's
+  synchronizer settle. A changed toggle means that the access was performed,
+  and a read returns the data held by the core side. An unchanged toggle means
+  that it was not, so STATUS.LOST is set and a read returns 0.
+
+The end of a core reset shows on the ring side at most 3 core cycles and 3
+ring cycles (17.8 ns in function mode) after the first edge of ``clk`` that
+samples ``rst_n`` high: 2 core cycles to the last stage of the core's reset
+pipeline, a possible late resolution at its pin register, and the ring side's
+synchronizer with a late resolution. A write or read whose first word is on
+``ring_in_data`` in the first ring cycle after that edge enters the crossing 3
+ring cycles later (a read) or 5 (a write), by which time the end of the reset
+shows, so it is performed. In ``shift`` (both clocks at 10 ns) the same lag is
+at most 5 ring cycles, which the 3-cycle wait of a read still covers.
 
 A crossing takes about 30 ns (6 ring cycles) in function mode, two passes
-through each side's synchronizer, and about 40 ns when both synchronizers
-resolve a cycle late. Frames to one node must therefore start at least 16 ring
-cycles apart.
+through each side's synchronizer, and 40 ns (8 ring cycles) when both
+synchronizers resolve a cycle late. The time from a frame's first word until
+the node is free for the next frame is derived in the following table for
+function mode, in ring cycles counted from the cycle of the first word (cycle
+0). A frame whose first word is in cycle 16 has its header registered at the
+edge that ends cycle 16, and the node must be free by then.
+
+==============================================================  =======  =======
+Step                                                            Write    Read
+==============================================================  =======  =======
+Words on ``ring_in_data``, then the frame's end registered      4        2
+Node takes the access                                           1        1
+Request raised, after at most 2 further cycles that see the     3        3
+core in reset
+Acknowledge seen (both synchronizers late), data captured       4        4
+Request drop seen by the core, acknowledge low seen; node free  4        \-
+Read: response pending, header and 2 words on
+``ring_out_data``, 1 idle cycle; node free                      \-       5
+Cycles until the node is free                                   16       15
+==============================================================  =======  =======
+
+A core reset only shortens these sequences. An access that sees the core in
+reset for 3 cycles is settled there, in place of raising its request. When a
+core reset catches a raised request, the ring side sees it at most 4 ring
+cycles after the request was raised, since the core performs an access within
+6 core cycles of the request and nothing once its reset has begun, and
+settles the access 2 ring cycles later. A write then leaves the node free after
+14 cycles, and a read's response has left the node, and the node is free, by
+the end of cycle 16. A read is therefore answered by the end of cycle 16
+however long the core reset lasts, and the master sends nothing to the ring
+before the response has returned. Frames to one node must therefore start at
+least 16 ring cycles apart in function mode. In ``shift`` a crossing takes
+longer than 16 ring cycles of 10 ns allow, so this spacing holds only at the
+``func`` clock periods.
 
 Ring writes to the offset table and to the other registers that the scheduler
 reads are accepted only while the engine is idle (section 5 of the interface
@@ -734,8 +782,10 @@ Sum                                                                    37
 Minimum, with margin for late synchronizer resolution                  64
 =====================================================================  ===========
 
-The ring side compares the completion toggle only after it has seen the core
-leave reset, by which time the toggle's synchronizer has settled.
+The ring side compares the completion toggle one ring cycle after it has seen
+the core reset, by which time the toggle's synchronizer has settled, and it
+settles any access within 3 ring cycles of seeing the reset (section 6.4), so
+no access waits for the end of a reset.
 
 ``ring_rst_n`` must be held low for at least 16 ring cycles, derived in the
 same way in the following table.
@@ -777,10 +827,12 @@ Ring node                          forwards as before               ``ring_out_v
                                                                     in flight lost, input ignored
                                                                     after release until
                                                                     ``ring_in_valid`` is seen at 0
-Access in the crossing             performed or not, LOST           performed at most once, not
-                                   says which, one taken during     reported
-                                   the reset waits for its end
-Completion toggle                  kept (no reset)                  kept (no reset)
+Access in the crossing             performed or not, LOST set if    performed at most once, not
+                                   not; one taken while the ring    reported
+                                   side sees the reset is not
+                                   performed unless the reset's
+                                   end shows within 3 ring cycles
+Completion toggle                  kept                             cleared
 Held crossing data                 kept                             kept (no reset)
 Passing bus                        runs on                          runs on
 =================================  ===============================  =================================
@@ -1170,11 +1222,22 @@ and read
 write and read
 both in each ring cycle of a ring-to-core write        ``resets``
 ``ring_rst_n`` within a write frame                    ``ring_errors``
-access in the first ring cycle after ``rst_n`` ends    ``resets``
-(a write, and a START)
-frame in the first ring cycle after ``ring_rst_n``     ``resets``
-ends (ignored) and in the next (taken, a write and
-a read)
+``rst_n`` for 418 core cycles from each ring cycle     ``reset_ring``
+from 3 before a ring write to 20 after it, with a
+read 16 ring cycles behind the write and writes
+every 16 ring cycles while the reset lasts, then at
+the minimum and at random lengths: every write
+performed or LOST set, every read answered by ring
+cycle 16 with its data or with 0 and LOST, no frame
+discarded
+access in the first ring cycle after ``rst_n`` ends    ``resets`` (a write, and a START),
+                                                       ``reset_ring`` (a write or a read
+                                                       in each round)
+frame whose header is sampled at the first rising      ``resets``
+edge of ``ring_clk`` that samples ``ring_rst_n``
+high (ignored whole), and one whose header is
+sampled at the next edge after a ``ring_in_valid``
+of 0 at the first (taken, a write and a read)
 =====================================================  ==================================
 
 Mid-traffic resets start at random points of a batch with the status polled,
