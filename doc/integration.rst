@@ -19,7 +19,7 @@ are handed off.
 each file, the database or sign-off output it was copied or written from, the
 run, the sign-off verdict, the commit and the sha256. The target fails when a
 database is not the one that a sign-off run judged. The runs must be named,
-for example ``make views TILE_RUN=tile-route-7 TOP_RUN=top-route-6``. The
+for example ``make views TILE_RUN=tile-route-9 TOP_RUN=top-route-7``. The
 files of each level are listed in the following table.
 
 =================================  ===============================================================
@@ -91,11 +91,11 @@ table. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
 ============  ====================  ===========  ==========  ============
 Port          ``func``              ``shift``    Pin (SS)    Pin (FF)
 ============  ====================  ===========  ==========  ============
-``clk``       941 ps (1.0625 GHz)   10 ns        17.86 fF    18.35 fF
-``ring_clk``  5 ns (200 MHz)        10 ns        10.51 fF    11.50 fF
+``clk``       941 ps (1.0625 GHz)   10 ns        17.06 fF    17.56 fF
+``ring_clk``  5 ns (200 MHz)        10 ns        10.15 fF    11.15 fF
 ============  ====================  ===========  ==========  ============
 
-The pin capacitances come from the top's timing views of run top-route-6.
+The pin capacitances come from the top's timing views of run top-route-7.
 Both clock pins were timed with a ``BUFx4_ASAP7_75t_L`` driver with a
 transition of 0, and the clock-pin slew limit of sign-off is 60 ps at TT.
 
@@ -107,21 +107,21 @@ so the chip's tree must reach ``clk`` earlier than the chip registers on the
 other end of each port by the macro's mean insertion delay, and ``ring_clk``
 earlier than the ring's registers by its own. Any difference between the two
 ends counts against the budgets of section 2. The register latencies of run
-top-route-6, the release run (``make clock-report``, ``func``, the flow's
+top-route-7, the release run (``make clock-report``, ``func``, the flow's
 final parasitics), are given in the following table.
 
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``clk``       SS      519.1     540.0      561.1     42.0
-``clk``       TT      416.1     430.7      457.1     41.1
-``clk``       FF      362.1     373.8      404.8     42.7
-``ring_clk``  SS      136.3     139.5      143.8     7.5
-``ring_clk``  TT      104.5     108.0      112.8     8.3
-``ring_clk``  FF      87.8      91.8       97.2      9.4
+``clk``       SS      569.5     591.3      612.1     42.6
+``clk``       TT      455.2     469.5      489.3     34.1
+``clk``       FF      383.2     405.2      430.4     47.2
+``ring_clk``  SS      134.6     140.3      146.7     12.1
+``ring_clk``  TT      102.9     108.9      115.7     12.8
+``ring_clk``  FF      86.4      92.9       100.5     14.1
 ============  ======  ========  =========  ========  =========
 
-The top's timing views of run top-route-6 (``make views``) carry the
+The top's timing views of run top-route-7 (``make views``) carry the
 clock-tree arcs given in the following table, rise values. Each is the
 earliest or latest register latency of its clock without a driver on the
 clock port, the tiles' registers counted at their clock pin plus their own
@@ -132,9 +132,9 @@ in the table above. The clock report's figures include the port's
 ======  ===========================  ===========================
 Corner  ``clk`` rise, min/max (ps)   ``ring_clk`` rise, min/max
 ======  ===========================  ===========================
-SS      480.4 / 549.2                115.7 / 122.6
-TT      384.9 / 440.5                92.0 / 99.9
-FF      328.4 / 393.8                79.5 / 88.7
+SS      525.9 / 600.4                114.3 / 125.8
+TT      421.1 / 476.2                90.5 / 102.9
+FF      359.9 / 419.7                78.2 / 92.0
 ======  ===========================  ===========================
 
 4 Reset
@@ -174,8 +174,8 @@ stopped by neither.
 
 The macro has 9 full-scan chains on its west edge. The chains of rows 0 to 7
 pass through the four tiles of one column, north to south, entering the first
-tile straight from their input pins. The lengths of run top-route-6 (tiles of
-tile-route-7), which ``make scan-sim`` shifted through, are given in the
+tile straight from their input pins. The lengths of run top-route-7 (tiles of
+tile-route-9), which ``make scan-sim`` shifted through, are given in the
 following table.
 
 =====  ============  ==========  ===========  =========
@@ -189,7 +189,7 @@ Chain  Clock         Top flops   Tile flops   Length
 5      ``clk``       720         4 x 1,923    8,412
 6      ``clk``       721         4 x 1,922    8,409
 7      ``clk``       721         4 x 1,923    8,413
-8      ``ring_clk``  131         \-           131
+8      ``ring_clk``  133         \-           133
 =====  ============  ==========  ===========  =========
 
 Chain c enters on ``scan_in[c]`` and leaves on ``scan_out[c]``. To shift,
@@ -248,9 +248,9 @@ following table.
 ==================  =========  ====================================  ===================
 Part                Share      Measured                              Run
 ==================  =========  ====================================  ===================
-top, bumps to tile  1.6%       1.17%                                 top-route-6
+top, bumps to tile  1.6%       1.22%                                 top-route-7
 supply pins
-tile                0.4%       0.22%                                 tile-route-7
+tile                0.4%       0.22%                                 tile-route-9
 ==================  =========  ====================================  ===================
 
 The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of the workload (one pair every
@@ -259,39 +259,52 @@ The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of t
 8 Release figures
 =================
 
-Release 1.3 is the release run recorded in the run record (tile-route-7 and
-top-route-6, with the flow files of commit ``406a0a2``). Both levels signed
-off, and each of the project's own checks passed. Its figures are given in
+Release 1.4 is the run recorded in the run record (tile-route-9 and
+top-route-7, with the flow files of commit ``406a0a2`` and the RTL of commit
+``d90d61d``). The tile signed off. The top passed every sign-off check but
+``slack``, which misses hold at FF on 31 input-port paths, and the project's
+clock report finds its register skew at FF 0.2 ps over the limit (section 9).
+Figures that rest on the SRAM's paths are estimates, since sign-off times the
+SRAM from its typical view alone, derated by 10%. The figures are given in
 the following table.
 
-================================  ===========================================  ==================================
-Figure                            Value                                        Run
-================================  ===========================================  ==================================
-Sign-off verdict, tile            PASS                                         tile-route-7
-Sign-off verdict, top             PASS                                         top-route-6
-Setup WNS, tile, func SS          +4.0 ps                                      tile-route-7, sign-off
-Hold WNS, tile, FF                +6.8 ps                                      tile-route-7, sign-off
-Setup WNS, top, func SS           +14.7 ps                                     top-route-6, sign-off
-Hold WNS, top, FF                 +2.5 ps                                      top-route-6, sign-off
-Hold WNS, top, TT                 +10.5 ps                                     top-route-6, sign-off
-Flat timing                       setup +4.0 ps SS; hold +10.5 TT, +2.5 ps FF  top-route-6, ``make flat-timing``
-Register skew, top                42.0 ps SS, 41.1 ps TT, 42.7 ps FF           top-route-6, ``make clock-report``
-Tile clock offsets                -19.4 to +15.6 ps at SS, TT and FF           top-route-6, ``make clock-report``
-Accumulator-file ports            worst +45.1 ps setup, +43.7 ps hold          tile-route-7, ``make acc-ports``
-Power, workload                   163.4 mW                                     top-route-6, sign-off
-Power, tile alone                 8.70 mW                                      tile-route-7, sign-off
-Static IR drop                    1.17%; tile 0.22%                            top-route-6, tile-route-7
-DRC                               clean at both levels                         tile-route-7, top-route-6
-Placed cells                      463,473 (16 x 27,314 + 26,449)               tile-route-7, top-route-6
-Die                               384.48 x 380.70 um                           top-route-6, sign-off
-Wire length, top                  671,252 um                                   top-route-6, sign-off
-Pair rate, passing latency        272 cycles, 2 cycles                         top-route-6, bench
-================================  ===========================================  ==================================
+================================  ============================================  ==================================
+Figure                            Value                                         Run
+================================  ============================================  ==================================
+Sign-off verdict, tile            PASS                                          tile-route-9
+Sign-off verdict, top             FAIL on ``slack`` alone (listed as open)      top-route-7
+Setup WNS, tile, func SS          +4.0 ps                                       tile-route-9, sign-off
+Hold WNS, tile, FF                +6.8 ps                                       tile-route-9, sign-off
+Setup WNS, top, func SS           +10.4 ps (estimate)                           top-route-7, sign-off
+Hold WNS, top, FF                 -3.5 ps, 31 input-port paths (estimate)       top-route-7, sign-off
+Hold WNS, top, TT                 +8.8 ps (estimate)                            top-route-7, sign-off
+Flat timing                       setup +4.0 SS; hold +9.4 TT, -3.6 FF (est.)   top-route-7, ``make flat-timing``
+Register skew, top                42.6 ps SS, 34.1 ps TT, 47.2 ps FF            top-route-7, ``make clock-report``
+Tile clock offsets                -19.6 to +9.5 ps at SS, TT and FF             top-route-7, ``make clock-report``
+Accumulator-file ports            worst +45.1 ps setup, +43.7 ps hold           tile-route-9, ``make acc-ports``
+Power, workload                   165.2 mW                                      top-route-7, sign-off
+Power, tile alone                 8.70 mW                                       tile-route-9, sign-off
+Static IR drop                    1.22%; tile 0.22%                             top-route-7, tile-route-9
+DRC                               clean at both levels                          tile-route-9, top-route-7
+Placed cells                      463,851 (16 x 27,314 + 26,827)                tile-route-9, top-route-7
+Die                               384.48 x 380.70 um                            top-route-7, sign-off
+Wire length, top                  676,212 um                                    top-route-7, sign-off
+Pair rate, passing latency        272 cycles, 2 cycles                          top-route-7, bench
+================================  ============================================  ==================================
 
 9 Open items
 ============
 
-Both levels sign off. Beyond sign-off:
+The tile signs off. The top is open on two items, each listed in the
+project's pending list with its cause:
+
+- Hold at FF misses by up to 3.5 ps on 31 paths from ``op_valid`` and
+  ``op_data`` to the broadcast's input registers, in both modes. An
+  integrator that takes this release as it is should hold those inputs for
+  4 ps after the reference edge at FF, rather than 0.
+- The top's register skew at FF is 47.2 ps against 47.0 (5% of the period).
+
+Beyond sign-off:
 
 - The tile's timing views are written from the flow's constraints, which
   keep every scan arc, rather than one for each mode. The top was signed off

@@ -1130,8 +1130,8 @@ groups get a buffer for each far group. The SRAM's clock leads the
 registers that write it by about 120 ps at SS, so that its 50 ps input hold
 needs no buffers, as review finding B4 requires.
 
-The register latency that results is 519 to 561 ps at SS in run
-top-route-6, after the ECO's trim below, with the tile branch and the latest
+The register latency that results is 569.5 to 612.1 ps at SS in run
+top-route-7, after the ECO's trim below, with the tile branch and the latest
 register leaves setting it.
 
 The balancing pass works from placement estimates, and the routed tree
@@ -1164,6 +1164,11 @@ first, while its input hold and read setup keep their targets. The driver of
 a net over 300 ps of slew moves to SLVT. Flat timing times the ports against
 the same reference as the top's own timing (the register nearest the mean
 of the top's registers), so the ports need no margin of their own. The
+ECO's own session loads SS and FF together, and there the SDC's
+``at_mean_arrival`` takes the register nearest the mean over both corners,
+which need not be the one that sign-off and flat timing take at each corner
+alone: in run top-route-7 it lay 8 ps later at FF, and 31 hold paths from
+input ports that the ECO read at +4.5 ps missed by 3.5 ps at sign-off. The
 script's route mode can also take
 hold buffers out of setup paths, put delay buffers in and size drivers up,
 and then routes the changed nets again; its detailed route on the routed top

@@ -42,6 +42,8 @@ top-grt-6          global route  0.7     0.0      \-      0         \-     \-   
 tile-route-7       sign-off      4.0     0.0      8.4     0         0      27,314  3,998
 tile-route-8       sign-off      9.4     0.0      12.0    0         0      27,146  3,981
 top-route-6        ECO sign-off  14.7    0.0      2.5     0         0      26,449  4,590
+tile-route-9       sign-off      4.0     0.0      8.4     0         0      27,314  3,998
+top-route-7        ECO sign-off  10.4    0.0      -3.5    0         0      26,827  4,656
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
@@ -64,7 +66,10 @@ repair, stopped after global routing; its WNS is the flow's own.
 tile-route-7 and top-route-6 rebuilt the engine from synthesis on a new
 machine (`release-1.3 <release-1.3.rst>`_); tile-route-8 is a trial of the
 tile with a 4 ps hold margin that the top does not use (its hold at FF is
-+1.1 ps, against +6.8 ps for tile-route-7).
++1.1 ps, against +6.8 ps for tile-route-7). tile-route-9 rebuilt the tile
+on another new machine from the same inputs and came out the same as
+tile-route-7; top-route-7 is the top with the ring node's repair, built on its views
+(`release-1.4 <release-1.4.rst>`_), whose hold misses at FF.
 
 2 Records
 =========
@@ -88,3 +93,4 @@ The records below give the cause and the fix of each decision.
 - `release-1.2 (tile-route-6, top-route-5b) <release-1.2.rst>`_
 - `top-grt-6 <top-grt-6.rst>`_
 - `release-1.3 (tile-route-7, top-route-6, trial tile-route-8) <release-1.3.rst>`_
+- `release-1.4 (tile-route-9, top-route-7) <release-1.4.rst>`_

@@ -13,16 +13,16 @@ abw_tile,timed_endpoints,15668
 abw_tile,wire_length_um,140566
 serchio_abw,bench_cycles_per_pair,272
 serchio_abw,bench_gr_latency_cycles,2
-serchio_abw,cell_area_um2,4589.99
+serchio_abw,cell_area_um2,4655.89
 serchio_abw,core_area_um2,143085
 serchio_abw,die_area_um2,146372
 serchio_abw,excepted_endpoints,324
 serchio_abw,exceptions,7
-serchio_abw,hold_slack_ns,0.002541
+serchio_abw,hold_slack_ns,-0.003547
 serchio_abw,max_delays_ns,0.941
 serchio_abw,period_ns,0.941
-serchio_abw,power_mw,163.368
-serchio_abw,setup_slack_ns,0.014703
-serchio_abw,synth_cells,17726
-serchio_abw,timed_endpoints,34886
-serchio_abw,wire_length_um,671252
+serchio_abw,power_mw,165.181
+serchio_abw,setup_slack_ns,0.010441
+serchio_abw,synth_cells,17718
+serchio_abw,timed_endpoints,34894
+serchio_abw,wire_length_um,676212

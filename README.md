@@ -10,10 +10,10 @@ pairs that share a sequence and are not wholly above the causal diagonal. The
 engine is hardened in ASAP7 at 941 ps (1.0625 GHz) at SS as 16 copies of one
 macro-free tile (`abw_tile`) under a top level (`serchio_abw`).
 
-![Top level after routing, run top-route-6](doc/top_layout.png)
+![Top level after routing, run top-route-7](doc/top_layout.png)
 
 The picture shows M5 and M7 of `serchio_abw` after detailed routing and the
-ECO (run top-route-6): the 4 x 4 tile array, whose M5 shows in purple, and
+ECO (run top-route-7): the 4 x 4 tile array, whose M5 shows in purple, and
 the column buses on M7 (olive) that run from the north band down over tile
 rows 0 to 2.
 
@@ -23,62 +23,75 @@ review is [doc/design_review.rst](doc/design_review.rst) and the integration
 guide is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/README.rst).
 
-## Status: release 1.3
+## Status: release 1.4, top level open
 
-Release 1.3 is the release run recorded in
-[runs/release-1.3.rst](runs/release-1.3.rst). Both levels were built from
-synthesis on a new machine with the flow of commit `406a0a2` (tile-route-7,
-and top-route-6 on its views). The hold repair may use the library's delay
-cells, the tile's clock balancing fits each buffer to its leaf's shortfall,
-flat timing keeps the top's own port reference so that the ports need no
-margin of their own, and the routed ECO mends the SRAM's read hold.
+Release 1.4 is the run recorded in [runs/release-1.4.rst](runs/release-1.4.rst).
+It carries the ring node's repair for accesses that meet a core reset (RTL
+of commit `d90d61d`: an access no longer waits for the end of a core reset,
+so no frame that keeps the master's rules is discarded and every read is
+answered) and the sign-off limits' planned cell counts of the specification
+(26,000 for the tile, 14,000 for the top). The flow is that of release 1.3
+(commit `406a0a2`). The machine had been replaced, so both levels were built
+again from synthesis: tile-route-9, and top-route-7 on its views. The top was
+rebuilt through its whole flow; no ECO patch of the release 1.3 layout was
+made, and none is kept.
 
-- `abw_tile` (run tile-route-7): **SIGNOFF PASS**, 27 checks, inside the
-  frozen outline. 8.70 mW, against 9.92 mW in release 1.2.
-- `serchio_abw` (run top-route-6): **SIGNOFF PASS**, 29 checks, inside the
-  frozen outline. Setup is +14.7 ps at SS, hold +2.5 ps at FF, and the
-  engine takes 163.4 mW in the workload, against 184.4 mW.
+- `abw_tile` (run tile-route-9): **SIGNOFF PASS**, 28 checks. tile-route-9
+  came out the same as tile-route-7 (27,314 cells, setup +4.0 ps, hold
+  +6.8 ps at FF, 8.70 mW), and its size check passed under the new limit
+  (23,983 cells, buffers and ties aside, against a bar of 39,000).
+- `serchio_abw` (run top-route-7): **SIGNOFF FAIL** on `slack` alone (29 checks run, 28 pass). Every check passes but
+  `slack`: hold misses at FF by up to 3.5 ps on 31 paths from `op_valid` and
+  `op_data` to the broadcast's input registers, in both modes. Setup is
+  +10.4 ps at SS and hold +6.6 ps at SS and +8.8 ps at TT (estimates,
+  since the SRAM's paths rest on its typical view). The size check passed
+  (16,748 cells, buffers and ties aside, against a bar of 21,000). The item
+  stands in `signoff/pending` with its cause, and no ECO was made for it.
 - Project checks: `bumps`, `reset-sim`, `scan-sim`, `check-floorplan`,
-  `vt-share`, `clock-report`, `flat-timing`, `acc-ports`, `hold-cells`,
-  `hold-gap` and `clock-power` pass, each run on its own.
-  `make signoff` was not run as a whole for this release.
-- Release 1.3's targets are met except the tile's hold cells: 727 against
-  at most 403 (see the open items and `signoff/pending`).
+  `vt-share` and `acc-ports` pass, and `hold-cells`, `hold-gap` and
+  `clock-power` report, each run on its own. `flat-timing` fails at FF on
+  the same 31 input-port hold paths (-3.6 ps). `clock-report` fails at FF by
+  0.2 ps: the top's register skew is 47.2 ps against 47.0 (42.6 ps at SS,
+  34.1 ps at TT). `make signoff` was not run as a whole.
+- The ring node's new bench run, `test=reset_ring`, fails on the RTL before
+  the repair and passes after it, at the top's sign-off in the RTL bench,
+  gatesim, coverage and mutants.
 
 ## Targets and results
 
 The following table sets each target of the specification against the
-figure of the release run (tile-route-7 and top-route-6, inputs of commit
-`406a0a2`) and the check that gave it. Timing is sign-off's, at SS for setup,
+figure of release 1.4 (tile-route-9 and top-route-7, flow of commit
+`406a0a2`, RTL of commit `d90d61d`) and the check that gave it. Timing is sign-off's, at SS for setup,
 with 5% derates and 28 ps of uncertainty.
 
 | Target | Specification | Measured | Check | Result |
 |---|---|---|---|---|
-| Core clock, tile | 941 ps | setup +4.0 ps, hold +6.8 ps at FF | sign-off `slack` | closed |
-| Core clock, top | 941 ps | setup +14.7 ps; hold +2.5 ps at FF, +10.5 ps at TT | sign-off `slack` | closed |
-| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +10.5 ps at TT, +2.5 ps at FF, both modes | `make flat-timing` | closed |
+| Core clock, tile | 941 ps | setup +4.0 ps, hold +6.8 ps at FF (tile-route-9) | sign-off `slack` | closed |
+| Core clock, top | 941 ps | setup +10.4 ps at SS; hold +6.6 ps at SS, +8.8 ps at TT, -3.5 ps at FF on 31 input-port paths (top-route-7; estimates, since sign-off times the SRAM's paths from its typical view, derated by 10%) | sign-off `slack` | open at FF |
+| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +9.4 ps at TT, -3.6 ps at FF on the 31 input-port paths, both modes (top-route-7; estimates, as the SRAM's paths rest on its typical view) | `make flat-timing` | open at FF |
 | Chain-input false path | proven | every path from `scan_in[0..7]` ends at a scan input held by SE = 0 in `func` (8 of 8), all live in `shift` | `make flat-timing` | closed |
 | Accumulator-file ports | single-cycle, no exceptions | worst +45.1 ps setup, +43.7 ps hold, no exception on the file | `make acc-ports` | closed |
-| Register skew | 5% of the period (47 ps) | tile 27.6 ps at SS; top 42.0 ps at SS, 41.1 ps at TT, 42.7 ps at FF | `make clock-report` | closed |
-| Tile clock offset | within 30 ps of the top's register mean | every tile within -19.4 to +15.6 ps at SS, TT and FF | `make clock-report` | closed |
-| Clock-pin slew | 60 ps at TT | tile 30 ps, top 29 ps | sign-off `clocks` | closed |
+| Register skew | 5% of the period (47 ps) | tile 27.6 ps at SS; top 42.6 ps at SS, 34.1 ps at TT, 47.2 ps at FF | `make clock-report` | open at FF |
+| Tile clock offset | within 30 ps of the top's register mean | every tile within -19.6 to +9.5 ps at SS, TT and FF | `make clock-report` | closed |
+| Clock-pin slew | 60 ps at TT | tile 30 ps, top 32 ps | sign-off `clocks` | closed |
 | Slew | 320 ps at SS | no pin over the limit at either level | sign-off `electrical` | closed |
 | Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` | closed |
 | Passing-bus latency | exactly 2 cycles | 2 cycles in every run, RTL and gatesim | top bench | closed |
-| Engine size | about 430,000 placed cells | 463,473 (16 x 27,314 + 26,449) | sign-off | over by 8% |
-| Hold buffers | release 1.3: at most 403 a tile and 2,825 at the top | tile 727, top 2,386 | `make hold-cells` | top closed, tile open |
-| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-7 | closed |
+| Engine size | about 430,000 placed cells | 463,851 (16 x 27,314 + 26,827) | sign-off | over by 8% |
+| Hold buffers | release 1.3: at most 403 a tile and 2,825 at the top | tile 727, top 2,584 | `make hold-cells` | top closed, tile open |
+| Tile count | 16, or 12 if a tile exceeds 29,715 cells | 16 (`TILE_COLS` = 4), 25,884 at synthesis | tile-route-9 | closed |
+| Synthesized size | at most 1.5 times the estimates of 26,000 (tile) and 14,000 (top) cells | tile 23,983 and top 16,748 cells, buffers and ties aside (bars 39,000 and 21,000) | sign-off `size` | closed |
 | Tile utilization | 58% at start | 58.6% at floorplan, 64.4% routed | `make check-floorplan`, sign-off | closed |
 | Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` | closed |
 | Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` | closed |
-| SLVT share | at most 32% of cells | 15.4% tile, 6.7% top | `make vt-share` | closed |
-| Scan | full scan, chains per domain | 2 tile chains of 1,922 and 1,923 flops, 9 top chains of at most 8,413 flops | `make scan-sim` | closed |
+| SLVT share | at most 32% of cells | 15.4% tile, 5.9% top | `make vt-share` | closed |
+| Scan | full scan, chains per domain | 2 tile chains of 1,922 and 1,923 flops, 9 top chains of at most 8,413 flops (the ring chain 133) | `make scan-sim` | closed |
 | Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` | closed |
-| Power | from the sustained workload; release 1.3: at most 175.2 mW, tile 9.42 mW | 163.4 mW (each tile 8.70 mW, 2.94 mW of it clock) | sign-off `power` | closed |
-| Static IR drop | 1.6% top, 0.4% tile | top 1.17%, tile 0.22% | sign-off `ir` | closed |
+| Power | from the sustained workload; release 1.3: at most 175.2 mW, tile 9.42 mW | 165.2 mW (each tile 8.70 mW, 2.94 mW of it clock) | sign-off `power` | closed |
+| Static IR drop | 1.6% top, 0.4% tile | top 1.22%, tile 0.22% | sign-off `ir` | closed |
 | DRC, LVS, routing | clean | clean at both levels | sign-off | closed |
 | Mutants | 26 of 30, and 14 of 20 in control | tile 30/30 and 20/20, top 29/30 and 18/20 | sign-off | closed |
-| Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 99.2% | sign-off | closed |
+| Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 98.8% | sign-off | closed |
 
 ## RTL freeze
 
@@ -93,8 +106,11 @@ the reason given:
 | `2a12055` | the pair-information queue entry is written from the registered descriptor valid, not from `fd_ready` | `fd_ready`'s fan-out set the top's worst flat setup path (top-route-1, flat timing) |
 | `2a12055` | the accumulator file's single-writer assertion waits for the tile's reset | it fired in top gatesim before the top's reset pipeline reached the tiles (top-route-2) |
 | `ede0b51` | that assertion and the result FIFO's overrun assertion wait for a reset of 16 consecutive cycles | top gatesim from random start seed 2 failed every test while the reset pipeline was filling |
+| `d90d61d` | the ring node settles an access that a core reset catches one ring cycle after it sees the reset, and one taken while it sees the reset after at most 3 ring cycles | a core reset kept the crossing busy until its end, so frames that kept the master's rules were discarded and a read was never answered (top bench, `test=reset_ring`, which fails on the earlier RTL) |
 
-The last change is outside synthesis, so neither level's netlist changed.
+The change of `ede0b51` is outside synthesis, so neither level's netlist
+changed with it. The change of `d90d61d` is in the top alone (2 flops and
+their logic), and the top was laid out again for it (top-route-7).
 
 ## Accumulator file
 
@@ -108,7 +124,7 @@ section 5.3.
 
 <!-- acc-ports begin: written by flow/scripts/acc_port_slack.tcl -->
 
-Worst slack of each accumulator-file port in ps, from run tile-route-7 (ports 0 to 3 are the lanes', read port 4 the post unit's):
+Worst slack of each accumulator-file port in ps, from run tile-route-9 (ports 0 to 3 are the lanes', read port 4 the post unit's):
 
 | Port | Setup, SS | Hold, FF | Hold, TT |
 |---|---|---|---|
@@ -126,7 +142,28 @@ Worst slack of each accumulator-file port in ps, from run tile-route-7 (ports 0 
 
 ## Open items
 
-- Hold cells in a tile: 727 (tile-route-7) against the target of 403 for
+- The top's hold at FF: sign-off's `slack` fails by up to 3.5 ps on 31 paths
+  from `op_valid` and `op_data` to the broadcast's input registers
+  (top-route-7, both modes). The routed ECO's skew trim moved their clock
+  branch to slower Vt to lift it at SS, which leaves those registers late at
+  FF. The ECO's session loads SS and FF together, so the SDC's
+  `at_mean_arrival` picks the register nearest the mean over both corners,
+  8 ps later at FF than the one that sign-off picks at FF alone: the ECO read
+  +4.5 ps where sign-off reads -3.5 ps. Every cell on these paths is RVT
+  already, so no Vt swap can lengthen them, and a swap of the branch's own
+  buffers back to a faster Vt gives at most 3.7 ps, less what it moves the
+  reference, while it pulls 1,483 registers early at SS. Mending it needs
+  hold buffers (the ECO's route mode, not used) or an ECO that judges the
+  trim with sign-off's per-corner port reference, which a new build would
+  have to show at global route and after the ECO. The item stands in
+  `signoff/pending`.
+- The top's register skew at FF: 47.2 ps against 47.0 (`make clock-report`;
+  42.6 ps at SS, 34.1 ps at TT). The earliest registers at FF, the drain
+  FIFO of column 1 under LVT leaf buffers, lie within a few ps of the latest
+  at SS, so the ECO's trim, which lifts early registers and keeps every
+  register under the latest at both corners, found no swap. Listed in
+  `signoff/pending`.
+- Hold cells in a tile: 727 (tile-route-7, and tile-route-9, the same) against the target of 403 for
   release 1.3. The delay cells mend each endpoint with one cell, so the count
   follows the endpoints: 329 on the tile's input ports, whose capturing
   registers lie up to 16 ps after the reference register at FF, 301 between
@@ -135,9 +172,11 @@ Worst slack of each accumulator-file port in ps, from run tile-route-7 (ports 0 
   with hold at +1.1 ps at FF; the top was not rebuilt on it. The two attempts
   are listed in `signoff/pending`.
 - The hold margin of 10 ps rests on the tile's measured gap (the global-route
-  estimate up to 9.0 ps optimistic at FF). At the top the measured gap (up to
-  51.5 ps, 12.0 ps at the 5% point) holds the routed ECO's clock-tree swaps,
-  so it sizes no margin there, and the ECO's hold swaps mend what is left.
+  estimate up to 9.0 ps optimistic at FF). At the top the measured gap
+  (release 1.3: up to 51.5 ps, 12.0 ps at the 5% point) holds the routed
+  ECO's clock-tree swaps, so it sizes no margin there, and the ECO's hold
+  swaps mend what is left, except at the top's input ports in top-route-7
+  (above).
 - The ECO's route mode (buffers in and out, drivers sized, the changed nets
   routed again) is scripted but not used by the flow: on the routed top its
   detailed route checks the whole die, took 24 and 23 minutes for its first
@@ -145,9 +184,9 @@ Worst slack of each accumulator-file port in ps, from run tile-route-7 (ports 0 
   with DRT-1231 on the scan-enable pins of three flops that the ECO had not
   changed (release 1.0). Every ECO round therefore swaps Vt flavours only.
 - The clock trees' own buffers are now most of the clock power: 2.15 mW of
-  the tile's 2.94 mW are its 498 `BUFx24`, and 2.1 mW of the top's 9.2 mW
-  are the 226 balancing buffers that delay the top's registers to the tile
-  branch (register latency 540 ps at SS).
+  the tile's 2.94 mW are its 498 `BUFx24`, and 3.7 mW of the top's 10.9 mW
+  are the 326 balancing buffers that delay the top's registers to the tile
+  branch (register latency 591 ps at SS, top-route-7).
 - The tile's timing views are written from the flow's constraints, which
   keep every scan arc, rather than one for each mode (the top's are written
   for `func` and `shift` apart).
@@ -155,8 +194,9 @@ Worst slack of each accumulator-file port in ps, from run tile-route-7 (ports 0 
   stamps and results of earlier stages are named by absolute path, so a
   checkout at another path runs every stage from the tile's placement on
   again, even with unchanged inputs.
-- The engine has 8% more placed cells than planned (463,473 (16 x 27,314 +
-  26,449) against about 430,000); sign-off counts 400,479 logic cells.
+- The engine has 8% more placed cells than planned (463,851 (16 x 27,314 +
+  26,827) against about 430,000); sign-off's size check counts 400,476
+  synthesized cells, buffers and ties aside (16 x 23,983 + 16,748).
 - Three top mutants survive that no test can catch. `signoff/pending` lists
   them with their reasons, under keys of the project's own, and the
   specification's test plan gives the same reasons.
@@ -174,9 +214,9 @@ command:
 `make ci` runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the four-state reset
 simulation, the tile through global placement, `signoff run --early` at both
-levels and the floorplan check. A clean clone of commit `5f0bd95` passed it
-in 20 minutes on 8 threads beside a top build, with only the system paths
-set (no HOME, no user Python).
+levels and the floorplan check. A clean clone of commit `cc75bac` passed
+`.ci/run` in 22 minutes on 8 threads beside a top build, with only the
+system paths set (no HOME, no user Python).
 
 `make signoff` builds both levels to GDS from a clean checkout (the tile first,
 then its views, then the top), runs `signoff run` in full at each level and
@@ -186,11 +226,12 @@ then the project's own checks: `bumps` (the feed points agree with the grid),
 proof), `acc-ports`, and the reports `hold-cells` (hold cells by path
 class), `hold-gap` (the flow's hold timing against sign-off's, endpoint by
 endpoint) and `clock-power` (clock power by part and the clock gates'
-enable duty). It fails where any of them fails. In release 1.3, on 6 to 8
-threads beside other runs, the tile took 71 minutes to its views, the top
-115 minutes to its GDS (about 60 of them detailed routing) and 24 minutes
-for its GDS stage alone with the three ECO rounds; sign-off took 14 minutes
-at the tile on 3 jobs and 37 minutes at the top on 10. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
+enable duty). It fails where any of them fails. In release 1.4, on 8
+threads beside other runs, the tile took 51 minutes to its views and the top
+101 minutes from synthesis to its GDS (about 45 of them detailed routing,
+about 20 the GDS stage with its three ECO rounds); sign-off took 8 minutes at
+the tile on 6 jobs and 41 minutes at the top on 8, most of it the deck's
+DRC. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
 port table and in the views' manifest; by default they name the commit.
 
 `make views` then writes the hand-off views of both levels into
