@@ -81,6 +81,23 @@ repaired RTL it passed at seeds 1 to 7, with responses at most 10 ring
 cycles after their read, in 4 s of the bench's 34 s. The ring scan chain
 has 2 more flops (133).
 
+2.4 Documents
+-------------
+
+The documents changed with the repair: the specification (sections 6.4,
+7.3, 7.4 and the test plan), the interface document (section 5.4 and the
+row "ring access and a core reset" of section 6), the integration guide
+(sections 4 and 6) and review finding R5. Where the design's behaviour
+stood and the documents were wrong or open, they now state it: the release
+of ``ring_rst_n`` (its first sampling edge is still a reset edge), the
+status bits of ring errors (OVERRUN whatever the length, reserved frames
+also during an access, the COLLISION window at the pins, one bit a frame),
+CONTROL reads, PAIR_COUNT (descriptors transferred on ``fd_``), the offset
+rules (bits 16:0 of entries 0 to N - 1), the spacing rule at the ``func``
+clock periods, a START caught by a ring reset, the drain rate (41 cycles a
+pair), the completion toggle (cleared by a ring reset), and the figures
+that rest on the SRAM's typical view, marked as estimates.
+
 3 Sign-off limits
 =================
 
@@ -88,8 +105,9 @@ The limits files of both levels set ``cells`` to twice each estimate
 (52,000 and 28,000), so the size check passed synthesized netlists of up to
 78,000 and 42,000 cells. They now carry the specification's estimates,
 26,000 for the tile and 14,000 for the top, which bar netlists over 39,000
-and 21,000 cells. The size checks of this release passed: the tile's
-netlist has 25,884 cells and the top's 17,735.
+and 21,000 cells. The size checks of this release passed: sign-off counts
+23,983 cells in the tile's netlist and 16,748 in the top's, buffers and
+ties aside (25,884 and 17,718 with them).
 
 4 Sign-off
 ==========
