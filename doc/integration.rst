@@ -272,7 +272,7 @@ the following table.
 Figure                            Value                                         Run
 ================================  ============================================  ==================================
 Sign-off verdict, tile            PASS                                          tile-route-9
-Sign-off verdict, top             FAIL on ``slack`` alone (listed as open)      top-route-7
+Sign-off verdict, top             OPEN: ``slack`` (hold at FF) is listed        top-route-7
 Setup WNS, tile, func SS          +4.0 ps                                       tile-route-9, sign-off
 Hold WNS, tile, FF                +6.8 ps                                       tile-route-9, sign-off
 Setup WNS, top, func SS           +10.4 ps (estimate)                           top-route-7, sign-off

@@ -116,8 +116,12 @@ The verdicts were::
 
     SIGNOFF PASS abw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF FAIL serchio_abw: 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN serchio_abw (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
-The following table gives the figures of both levels from
+The top's first run recorded its figures (``--record``). Its second run, on
+the same inputs with the hold item in ``signoff/pending``, compared its
+figures with those (``record`` passed) and ended OPEN, its only failure
+being the listed one; it took 48 minutes on 6 jobs. The following table gives the figures of both levels from
 their reports.
 
 ================================  =============================  ==========================================
@@ -230,7 +234,7 @@ Hold cells, tile                    at most 403               727               
 Engine power, workload              at most 175.2 mW          165.2 mW                       met
 Tile power, full rate               at most 9.42 mW           8.70 mW                        met
 Placed cells, engine                about 430,000, recorded   463,851                        recorded
-Sign-off, both levels, both modes   PASS                      tile PASS, top FAIL (slack)    missed
+Sign-off, both levels, both modes   PASS                      tile PASS, top OPEN (slack)    missed
 Die area                            frozen outlines           384.48 x 380.70 um,            met
                                                               tile 88.56 x 73.44 um
 Flat timing, clock report, checks   pass                      both fail at FF; others pass   missed
