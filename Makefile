@@ -146,7 +146,8 @@ route-top: place-top
 # read from the report before it and followed by the final report again, and
 # the GDS. The first two trim the clock tree and mend setup, hold and slew.
 # The third leaves the tree, so that the ports' reference, the mean clock
-# arrival, is read on the final tree. Every round only swaps Vt flavours and
+# arrival, is read on the final tree; each round also times the paths from
+# input ports against the reference that sign-off picks at each corner alone. Every round only swaps Vt flavours and
 # keeps the routing. Mode route (buffers in and out, drivers
 # sized, changed nets routed again) stays in the script: on the routed top
 # its detailed route took about 25 minutes a pass over the whole die and

@@ -130,6 +130,109 @@ set new_insts {}
 set report [dict create skew_swaps 0 tile_swaps 0 sram_swaps 0 hold_swapped 0 slew_swapped 0 setup_removed 0 setup_swapped 0 hold_buffers 0 slew_sized 0 slew_buffers 0]
 
 # =============================================================================
+# Port references
+# =============================================================================
+
+# The SDC times the ports against the register nearest the clock's mean
+# arrival (at_mean_arrival). With both corners in this session that is the
+# register nearest the mean over both, and it stays the same register when
+# the trim below moves the tree. Sign-off times one corner a session, on the
+# final tree, and takes the register nearest the mean at that corner. In run
+# top-route-7 sign-off's register lay 8 ps earlier at FF than this
+# session's, so this session read hold from op_valid at +4.5 ps where
+# sign-off read -3.5 ps. Paths from input ports are therefore asked for one
+# corner at a time, and each slack moves by the offset, at that corner, of
+# sign-off's register from the session's: a later register makes an input's
+# hold longer and its setup shorter.
+set data_inputs [all_inputs -no_clocks]
+set port_offsets [dict create]
+
+# Register nearest the mean at one corner, from {pin {corner seconds}}, as
+# at_mean_arrival picks it with that corner alone: {seconds name}.
+proc nearest_mean {pins corner mean} {
+  set ranked {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} {
+      set time [dict get $corners $corner]
+      lappend ranked [list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $time]
+    }
+  }
+  if {[llength $ranked] == 0} {
+    error "eco_route: no register arrival at corner $corner"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name time
+  return [list $time $name]
+}
+
+# Offsets in ps, {clock {corner ps}}, of sign-off's reference register from
+# the session's, on the tree as it stands.
+proc update_port_offsets {} {
+  set ::port_offsets [dict create]
+  set labels [array names ::clock_arrival::chosen]
+  if {[llength $labels] == 0} {
+    error "eco_route: the SDC named no reference register (at_mean_arrival)"
+  }
+  foreach label $labels {
+    set clock [lindex [split $label ,] 0]
+    set session_name [sta::get_full_name $::clock_arrival::chosen($label)]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set session ""
+    dict for {pin corners} $pins {
+      if {[sta::get_full_name $pin] eq $session_name} {
+        set session $corners
+      }
+    }
+    if {$session eq ""} {
+      error "eco_route: the reference register $session_name of $clock has no arrival"
+    }
+    dict for {corner mean} $means {
+      lassign [nearest_mean $pins $corner $mean] time pick
+      set offset [expr {($time - [dict get $session $corner]) * 1e12}]
+      dict set ::port_offsets $clock $corner $offset
+      puts [format "eco_route: %s ports at %s: sign-off's reference %s, %+.1f ps from the session's %s" \
+        $clock $corner $pick $offset $session_name]
+    }
+  }
+}
+
+# The move of an input port's path slack at a corner: hold with the offset,
+# setup against it.
+proc port_shift {min_max clock corner} {
+  if {![dict exists $::port_offsets $clock $corner]} {
+    error "eco_route: no port reference offset of $clock at $corner"
+  }
+  set offset [dict get $::port_offsets $clock $corner]
+  return [expr {$min_max eq "min" ? $offset : -$offset}]
+}
+
+# Paths from input ports whose slack, as sign-off reads it, lies below the
+# limit, each corner apart: {corner endpoint slack cells} each. Passing
+# -through narrows them to the paths through a pin.
+proc input_port_paths {min_max limit count with_cells args} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    set least [tcl::mathfunc::min {*}[lmap clock [dict keys $::port_offsets] {
+      port_shift $min_max $clock $corner
+    }]]
+    set paths [find_timing_paths -from $::data_inputs {*}$args -path_delay $min_max -corner $corner \
+                 -sort_by_slack -group_path_count $count -endpoint_path_count 1 \
+                 -slack_max [expr {$limit - $least}]]
+    foreach path $paths {
+      set clock [sta::get_name [get_property $path startpoint_clock]]
+      set slack [expr {[get_property $path slack] + [port_shift $min_max $clock $corner]}]
+      if {$slack < $limit} {
+        set cells [expr {$with_cells ? [path_cells $path] : {}}]
+        lappend found [list $corner [get_full_name [get_property $path endpoint]] $slack $cells]
+      }
+    }
+  }
+  return $found
+}
+
+fresh_timing
+update_port_offsets
+
+# =============================================================================
 # Clock skew
 # =============================================================================
 
@@ -252,6 +355,67 @@ proc stage_delays {name} {
   return $result
 }
 
+# Input-port hold in the trim. Each register that an input port reaches
+# keeps the worst hold slack of those paths at each corner, as sign-off
+# reads it when the trim starts (port_hold, ps). A swap moves that slack by
+# the register's own shift and by the move of sign-off's reference, the
+# register nearest the mean at that corner. A swap may leave no such
+# register below the port hold target, nor lower than it stood if it was
+# below already. In run top-route-7 the trim, blind to this, lifted the
+# branch of 1,483 registers that holds the operand input registers, where a
+# branch of 888 registers beneath it held every early one.
+proc trim_reference {arrivals corner} {
+  set values [lmap {pin times} $arrivals {dict get $times $corner}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set best 0.0
+  set best_off 1e9
+  foreach value $values {
+    set off [expr {abs($value - $mean)}]
+    if {$off < $best_off} {
+      set best_off $off
+      set best $value
+    }
+  }
+  return $best
+}
+
+proc port_hold_now {arrivals references pin corner} {
+  return [expr {[dict get $::port_hold $pin $corner]
+                - ([dict get $arrivals $pin $corner] - [dict get $::trim_start $pin $corner])
+                + ([dict get $references $corner] - [dict get $::trim_references $corner])}]
+}
+
+# Whether a swap that shifts these registers keeps input-port hold.
+proc port_hold_keeps {pins shift} {
+  set trial $::arrivals
+  foreach pin $pins {
+    foreach corner $::env(CORNERS) {
+      dict set trial $pin $corner [expr {[dict get $trial $pin $corner] + [dict get $shift $corner]}]
+    }
+  }
+  set now [dict create]
+  set after [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set now $corner [trim_reference $::arrivals $corner]
+    dict set after $corner [trim_reference $trial $corner]
+  }
+  dict for {pin corners} $::port_hold {
+    foreach corner $::env(CORNERS) {
+      if {![dict exists $corners $corner]} {
+        continue
+      }
+      set before [port_hold_now $::arrivals $now $pin $corner]
+      set later  [port_hold_now $trial $after $pin $corner]
+      if {$later < min($::port_hold_target, $before) - 0.05} {
+        puts [format "eco_route: the swap would leave input-port hold at %s %.1f ps at %s (%.1f before)" \
+          $pin $later $corner $before]
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set skew_swaps 0
 set tile_swaps 0
 if {$skew_clock ne ""} {
@@ -291,6 +455,29 @@ if {$skew_clock ne ""} {
   }
   puts "eco_route: $skew_clock registers before, [skew_figures $arrivals]"
   puts "eco_route: tile offsets before, [tile_figures $tile_internal [register_mean $arrivals]]"
+  # Input-port hold of each register, with 60 ps of room over the target.
+  set register_pin [dict create]
+  foreach pin [dict keys $arrivals] {
+    dict set register_pin [file dirname $pin] $pin
+  }
+  set port_hold [dict create]
+  foreach item [input_port_paths min [expr {$port_hold_target + 60.0}] 5000 0] {
+    lassign $item corner endpoint slack
+    set register [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+    if {![dict exists $register_pin $register]} {
+      continue
+    }
+    set pin [dict get $register_pin $register]
+    if {![dict exists $port_hold $pin $corner] || $slack < [dict get $port_hold $pin $corner]} {
+      dict set port_hold $pin $corner $slack
+    }
+  }
+  set trim_start $arrivals
+  set trim_references [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set trim_references $corner [trim_reference $arrivals $corner]
+  }
+  puts "eco_route: [dict size $port_hold] registers within 60 ps of the input-port hold target"
   set corners $::env(CORNERS)
   set latest [dict create]
   foreach corner $corners {
@@ -339,7 +526,7 @@ if {$skew_clock ne ""} {
           set fits 0
         }
       }
-      if {!$fits} {
+      if {!$fits || ![port_hold_keeps $pins $shift]} {
         continue
       }
       set inst [$block findInst $name]
@@ -427,6 +614,8 @@ if {$skew_clock ne ""} {
   }
   puts "eco_route: $skew_clock registers after $skew_swaps swaps, [skew_figures $arrivals]"
   puts "eco_route: tile offsets after $tile_swaps swaps, [tile_figures $tile_internal [register_mean $arrivals]]"
+  # Sign-off's reference registers on the new tree.
+  update_port_offsets
 }
 
 # =============================================================================
@@ -457,9 +646,17 @@ for {set round 0} {$round < 12} {incr round} {
   set path_data {}
   set seen [dict create]
   set worst ""
-  set found [setup_ends [failing_paths max $setup_target 500]]
-  lappend found {*}[setup_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
-    -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max $port_setup_target]]
+  # Paths from input ports come with sign-off's slack, each corner apart.
+  set found {}
+  foreach {endpoint slack from_port cells} [setup_ends [failing_paths max $setup_target 500]] {
+    if {!$from_port} {
+      lappend found $endpoint $slack 0 $cells
+    }
+  }
+  foreach item [input_port_paths max $port_setup_target 500 1] {
+    lassign $item corner endpoint slack cells
+    lappend found $endpoint $slack 1 $cells
+  }
   foreach {endpoint slack from_port cells} $found {
     set target [expr {$from_port ? $port_setup_target : $setup_target}]
     if {[dict exists $seen $endpoint] || $slack >= $target} {
@@ -572,33 +769,34 @@ for {set round 0} {$round < 12} {incr round} {
 # move too, which slows only its clock to output. The capturing flop stays,
 # so no clock arrival moves. Then, in mode route, delay buffers.
 proc hold_ends {} {
-  set paths [failing_paths min [expr {max($::hold_target, $::port_hold_target)}] 2000]
+  set paths [failing_paths min $::hold_target 2000]
   set ends {}
   foreach path $paths {
     set pin [get_property $path endpoint]
     set start [get_property $path startpoint]
-    set target [expr {[$start is_top_level_port] ? $::port_hold_target : $::hold_target}]
     set slack [get_property $path slack]
-    if {![$pin is_top_level_port] && $slack < $target} {
+    if {![$pin is_top_level_port] && ![$start is_top_level_port] && $slack < $::hold_target} {
       set cells [path_cells $path]
-      if {![$start is_top_level_port]} {
-        set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $start]] 0.0]
-      }
-      lappend ends [get_full_name $pin] [expr {$slack - $target}] $cells
+      set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $start]] 0.0]
+      lappend ends [get_full_name $pin] [expr {$slack - $::hold_target}] $cells
     }
+  }
+  # Paths from input ports, with sign-off's slack, each corner apart.
+  foreach item [input_port_paths min $::port_hold_target 2000 1] {
+    lassign $item corner pin_name slack cells
+    lappend ends $pin_name [expr {$slack - $::port_hold_target}] $cells
   }
   return $ends
 }
 
-# Worst setup slack of the paths from input ports through a pin; a large
-# figure where none passes.
-set data_inputs [all_inputs -no_clocks]
+# Worst setup slack, as sign-off reads it, of the paths from input ports
+# through a pin; a large figure where none passes.
 proc port_setup_slack {pin} {
-  set paths [find_timing_paths -from $::data_inputs -through $pin -path_delay max]
-  if {[llength $paths] == 0} {
-    return 1e9
+  set worst 1e9
+  foreach item [input_port_paths max 1e9 1 0 -through $pin] {
+    set worst [expr {min($worst, [lindex $item 2])}]
   }
-  return [get_property [lindex $paths 0] slack]
+  return $worst
 }
 
 fresh_timing
@@ -746,16 +944,16 @@ dict set report sram_swaps $sram_swaps
 fresh_timing
 set hold_count 0
 for {set round 0} {$round < 4 && $eco_mode eq "route"} {incr round} {
-  set paths [failing_paths min [expr {max($hold_target, $port_hold_target)}] 2000]
-  set ends {}
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set start [get_property $path startpoint]
-    set target [expr {[$start is_top_level_port] ? $port_hold_target : $hold_target}]
-    set slack [get_property $path slack]
-    if {![$pin is_top_level_port] && $slack < $target} {
-      lappend ends [get_full_name $pin] [expr {$slack - $target}]
+  # An endpoint that several paths or corners name keeps its worst shortfall.
+  set shortfalls [dict create]
+  foreach {pin_name short cells} [hold_ends] {
+    if {![dict exists $shortfalls $pin_name] || $short < [dict get $shortfalls $pin_name]} {
+      dict set shortfalls $pin_name $short
     }
+  }
+  set ends {}
+  dict for {pin_name short} $shortfalls {
+    lappend ends $pin_name $short
   }
   if {[llength $ends] == 0} {
     break
