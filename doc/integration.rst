@@ -19,7 +19,7 @@ are handed off.
 each file, the database or sign-off output it was copied or written from, the
 run, the sign-off verdict, the commit and the sha256. The target fails when a
 database is not the one that a sign-off run judged. The runs must be named,
-for example ``make views TILE_RUN=tile-route-9 TOP_RUN=top-route-7``. The
+for example ``make views TILE_RUN=tile-route-9 TOP_RUN=top-route-7b``. The
 files of each level are listed in the following table.
 
 =================================  ===============================================================
@@ -95,7 +95,7 @@ Port          ``func``              ``shift``    Pin (SS)    Pin (FF)
 ``ring_clk``  5 ns (200 MHz)        10 ns        10.15 fF    11.15 fF
 ============  ====================  ===========  ==========  ============
 
-The pin capacitances come from the top's timing views of run top-route-7.
+The pin capacitances come from the top's timing views of run top-route-7b.
 Both clock pins were timed with a ``BUFx4_ASAP7_75t_L`` driver with a
 transition of 0, and the clock-pin slew limit of sign-off is 60 ps at TT.
 
@@ -107,21 +107,21 @@ so the chip's tree must reach ``clk`` earlier than the chip registers on the
 other end of each port by the macro's mean insertion delay, and ``ring_clk``
 earlier than the ring's registers by its own. Any difference between the two
 ends counts against the budgets of section 2. The register latencies of run
-top-route-7, the release run (``make clock-report``, ``func``, the flow's
+top-route-7b, the release run (``make clock-report``, ``func``, the flow's
 final parasitics), are given in the following table.
 
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``clk``       SS      569.5     591.3      612.1     42.6
-``clk``       TT      455.2     469.5      489.3     34.1
-``clk``       FF      383.2     405.2      430.4     47.2
+``clk``       SS      568.2     588.6      610.3     42.1
+``clk``       TT      452.8     467.9      487.6     34.8
+``clk``       FF      380.7     404.3      430.5     49.8
 ``ring_clk``  SS      134.6     140.3      146.7     12.1
 ``ring_clk``  TT      102.9     108.9      115.7     12.8
 ``ring_clk``  FF      86.4      92.9       100.5     14.1
 ============  ======  ========  =========  ========  =========
 
-The top's timing views of run top-route-7 (``make views``) carry the
+The top's timing views of run top-route-7b (``make views``) carry the
 clock-tree arcs given in the following table, rise values. Each is the
 earliest or latest register latency of its clock without a driver on the
 clock port, the tiles' registers counted at their clock pin plus their own
@@ -132,9 +132,9 @@ in the table above. The clock report's figures include the port's
 ======  ===========================  ===========================
 Corner  ``clk`` rise, min/max (ps)   ``ring_clk`` rise, min/max
 ======  ===========================  ===========================
-SS      525.9 / 600.4                114.3 / 125.8
-TT      421.1 / 476.2                90.5 / 102.9
-FF      359.9 / 419.7                78.2 / 92.0
+SS      526.0 / 598.0                114.3 / 125.8
+TT      421.2 / 476.5                90.5 / 102.9
+FF      358.8 / 419.8                78.2 / 92.0
 ======  ===========================  ===========================
 
 4 Reset
@@ -174,7 +174,7 @@ stopped by neither.
 
 The macro has 9 full-scan chains on its west edge. The chains of rows 0 to 7
 pass through the four tiles of one column, north to south, entering the first
-tile straight from their input pins. The lengths of run top-route-7 (tiles of
+tile straight from their input pins. The lengths of run top-route-7b (tiles of
 tile-route-9), which ``make scan-sim`` shifted through, are given in the
 following table.
 
@@ -248,7 +248,7 @@ following table.
 ==================  =========  ====================================  ===================
 Part                Share      Measured                              Run
 ==================  =========  ====================================  ===================
-top, bumps to tile  1.6%       1.22%                                 top-route-7
+top, bumps to tile  1.6%       1.18%                                 top-route-7b
 supply pins
 tile                0.4%       0.22%                                 tile-route-9
 ==================  =========  ====================================  ===================
@@ -259,50 +259,53 @@ The drop analysis of the top uses 3 mW for the offset-table SRAM. The power of t
 8 Release figures
 =================
 
-Release 1.4 is the run recorded in the run record (tile-route-9 and
-top-route-7, with the flow files of commit ``406a0a2`` and the RTL of commit
-``d90d61d``). The tile signed off. The top passed every sign-off check but
-``slack``, which misses hold at FF on 31 input-port paths, and the project's
-clock report finds its register skew at FF 0.2 ps over the limit (section 9).
-Figures that rest on the SRAM's paths are estimates, since sign-off times the
-SRAM from its typical view alone, derated by 10%. The figures are given in
-the following table.
+Release 1.5 is the run recorded in the run record (tile-route-9 and
+top-route-7b, with the flow files of commit ``1970314`` and the RTL of commit
+``d90d61d``). Both levels signed off. The project's clock report finds the
+top's register skew at FF 2.8 ps over its limit (section 9). Figures that
+rest on the SRAM's paths are estimates, since sign-off times the SRAM from
+its typical view alone, derated by 10%. The figures are given in the
+following table.
 
 ================================  ============================================  ==================================
 Figure                            Value                                         Run
 ================================  ============================================  ==================================
 Sign-off verdict, tile            PASS                                          tile-route-9
-Sign-off verdict, top             OPEN: ``slack`` (hold at FF) is listed        top-route-7
+Sign-off verdict, top             PASS                                          top-route-7b
 Setup WNS, tile, func SS          +4.0 ps                                       tile-route-9, sign-off
 Hold WNS, tile, FF                +6.8 ps                                       tile-route-9, sign-off
-Setup WNS, top, func SS           +10.4 ps (estimate)                           top-route-7, sign-off
-Hold WNS, top, FF                 -3.5 ps, 31 input-port paths (estimate)       top-route-7, sign-off
-Hold WNS, top, TT                 +8.8 ps (estimate)                            top-route-7, sign-off
-Flat timing                       setup +4.0 SS; hold +9.4 TT, -3.6 FF (est.)   top-route-7, ``make flat-timing``
-Register skew, top                42.6 ps SS, 34.1 ps TT, 47.2 ps FF            top-route-7, ``make clock-report``
-Tile clock offsets                -19.6 to +9.5 ps at SS, TT and FF             top-route-7, ``make clock-report``
+Setup WNS, top, func SS           +5.5 ps (estimate)                            top-route-7b, sign-off
+Hold WNS, top, FF                 +3.3 ps (estimate)                            top-route-7b, sign-off
+Hold WNS, top, TT                 +7.1 ps (estimate)                            top-route-7b, sign-off
+Flat timing                       setup +4.0 SS; hold +8.5 TT, +3.0 FF (est.)   top-route-7b, ``make flat-timing``
+Register skew, top                42.1 ps SS, 34.8 ps TT, 49.8 ps FF            top-route-7b, ``make clock-report``
+Tile clock offsets                -19.8 to +8.4 ps at SS, TT and FF             top-route-7b, ``make clock-report``
 Accumulator-file ports            worst +45.1 ps setup, +43.7 ps hold           tile-route-9, ``make acc-ports``
-Power, workload                   165.2 mW                                      top-route-7, sign-off
+Power, workload                   165.0 mW                                      top-route-7b, sign-off
 Power, tile alone                 8.70 mW                                       tile-route-9, sign-off
-Static IR drop                    1.22%; tile 0.22%                             top-route-7, tile-route-9
-DRC                               clean at both levels                          tile-route-9, top-route-7
-Placed cells                      463,851 (16 x 27,314 + 26,827)                tile-route-9, top-route-7
-Die                               384.48 x 380.70 um                            top-route-7, sign-off
-Wire length, top                  676,212 um                                    top-route-7, sign-off
-Pair rate, passing latency        272 cycles, 2 cycles                          top-route-7, bench
+Static IR drop                    1.18%; tile 0.22%                             top-route-7b, tile-route-9
+DRC                               clean at both levels                          tile-route-9, top-route-7b
+Placed cells                      463,851 (16 x 27,314 + 26,827)                tile-route-9, top-route-7b
+Die                               384.48 x 380.70 um                            top-route-7b, sign-off
+Wire length, top                  676,212 um                                    top-route-7b, sign-off
+Pair rate, passing latency        272 cycles, 2 cycles                          top-route-7b, bench
 ================================  ============================================  ==================================
 
 9 Open items
 ============
 
-The tile signs off. The top is open on two items, each listed in the
-project's pending list with its cause:
+Both levels sign off. Two figures stand against the specification's targets:
 
-- Hold at FF misses by up to 3.5 ps on 31 paths from ``op_valid`` and
-  ``op_data`` to the broadcast's input registers, in both modes. An
-  integrator that takes this release as it is should hold those inputs for
-  4 ps after the reference edge at FF, rather than 0.
-- The top's register skew at FF is 47.2 ps against 47.0 (5% of the period).
+- The top's register skew at FF is 49.8 ps against 47.0 (5% of the period);
+  it is listed in the project's pending list with its cause. The ports'
+  budgets count from the mean register arrival (section 3.2), which this
+  skew does not move.
+- Hold from ``op_valid`` and ``op_data`` into the broadcast's input
+  registers is +3.3 ps at FF at sign-off and +3.0 ps in flat timing, less
+  than the layout's own +4 ps target. The constraints let every input
+  change at the reference edge itself (an input hold of 0), so a chip whose
+  operand buffer holds these inputs for 0 ps after that edge at FF has that
+  much margin and no more.
 
 Beyond sign-off:
 

@@ -1130,8 +1130,8 @@ groups get a buffer for each far group. The SRAM's clock leads the
 registers that write it by about 120 ps at SS, so that its 50 ps input hold
 needs no buffers, as review finding B4 requires.
 
-The register latency that results is 569.5 to 612.1 ps at SS in run
-top-route-7, after the ECO's trim below, with the tile branch and the latest
+The register latency that results is 568.2 to 610.3 ps at SS in run
+top-route-7b, after the ECO's trim below, with the tile branch and the latest
 register leaves setting it.
 
 The balancing pass works from placement estimates, and the routed tree
@@ -1163,13 +1163,31 @@ the SRAM branch's own buffers move one Vt step slower, nearest the SRAM
 first, while its input hold and read setup keep their targets. The driver of
 a net over 300 ps of slew moves to SLVT. Flat timing times the ports against
 the same reference as the top's own timing (the register nearest the mean
-of the top's registers), so the ports need no margin of their own. The
-ECO's own session loads SS and FF together, and there the SDC's
+of the top's registers), so the ports need no margin of their own.
+
+The ECO's own session loads SS and FF together. There the SDC's
 ``at_mean_arrival`` takes the register nearest the mean over both corners,
-which need not be the one that sign-off and flat timing take at each corner
-alone: in run top-route-7 it lay 8 ps later at FF, and 31 hold paths from
-input ports that the ECO read at +4.5 ps missed by 3.5 ps at sign-off. The
-script's route mode can also take
+and keeps it while the trim moves the tree, whereas sign-off and flat
+timing take, at each corner alone, the register nearest the mean on the
+final tree. The two can lie several ps apart (8 ps at FF in run
+top-route-7, where 31 hold paths from input ports that the session read at
++4.5 ps missed by 3.5 ps at sign-off). The ECO therefore measures, at each
+corner, the offset of sign-off's reference register from the session's, on
+the tree as it stands, and asks for the paths from input ports one corner at
+a time with their slack moved by that offset: a later reference lengthens
+an input's hold and shortens its setup. Its setup and hold repairs judge
+these paths so. The trim keeps, for every register that an input port
+reaches, the hold slack of those paths as sign-off reads them, and takes no
+swap that would leave one below the +4 ps target, or lower than it stood if
+it was below already, counting the move of the reference register that the
+swap causes. In run top-route-7b the trim turned down 46 candidate swaps so
+over its two rounds, and hold from the input ports is +3.3 ps at FF at
+sign-off (-3.5 ps in top-route-7). The trim works at the slow corner's
+targets, and its slower Vt adds more delay at SS than at FF, so registers
+under RVT and LVT branches end up early at FF: the register skew at FF is
+above the 47 ps target in top-route-7b, which stays open.
+
+The script's route mode can also take
 hold buffers out of setup paths, put delay buffers in and size drivers up,
 and then routes the changed nets again; its detailed route on the routed top
 checks the whole die (about 25 minutes a pass) and stopped with DRT-1231, so

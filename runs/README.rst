@@ -44,6 +44,7 @@ tile-route-8       sign-off      9.4     0.0      12.0    0         0      27,14
 top-route-6        ECO sign-off  14.7    0.0      2.5     0         0      26,449  4,590
 tile-route-9       sign-off      4.0     0.0      8.4     0         0      27,314  3,998
 top-route-7        ECO sign-off  10.4    0.0      -3.5    0         0      26,827  4,656
+top-route-7b       ECO sign-off  5.5     0.0      3.3     0         0      26,827  4,656
 =================  ============  ======  =======  ======  ========  =====  ======  ========
 
 The WNS and TNS of tile-route-1 and tile-route-2 are taken at global route,
@@ -69,7 +70,9 @@ tile with a 4 ps hold margin that the top does not use (its hold at FF is
 +1.1 ps, against +6.8 ps for tile-route-7). tile-route-9 rebuilt the tile
 on another new machine from the same inputs and came out the same as
 tile-route-7; top-route-7 is the top with the ring node's repair, built on its views
-(`release-1.4 <release-1.4.rst>`_), whose hold misses at FF.
+(`release-1.4 <release-1.4.rst>`_), whose hold misses at FF. top-route-7b is
+top-route-7's routed database taken through the GDS stage again with an ECO
+that times the input ports as sign-off does (`release-1.5 <release-1.5.rst>`_).
 
 2 Records
 =========
@@ -94,3 +97,4 @@ The records below give the cause and the fix of each decision.
 - `top-grt-6 <top-grt-6.rst>`_
 - `release-1.3 (tile-route-7, top-route-6, trial tile-route-8) <release-1.3.rst>`_
 - `release-1.4 (tile-route-9, top-route-7) <release-1.4.rst>`_
+- `release-1.5 (tile-route-9, top-route-7b) <release-1.5.rst>`_

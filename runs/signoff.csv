@@ -18,11 +18,11 @@ serchio_abw,core_area_um2,143085
 serchio_abw,die_area_um2,146372
 serchio_abw,excepted_endpoints,324
 serchio_abw,exceptions,7
-serchio_abw,hold_slack_ns,-0.003547
+serchio_abw,hold_slack_ns,0.003309
 serchio_abw,max_delays_ns,0.941
 serchio_abw,period_ns,0.941
-serchio_abw,power_mw,165.181
-serchio_abw,setup_slack_ns,0.010441
+serchio_abw,power_mw,165.018
+serchio_abw,setup_slack_ns,0.005468
 serchio_abw,synth_cells,17718
 serchio_abw,timed_endpoints,34894
 serchio_abw,wire_length_um,676212

@@ -10,10 +10,10 @@ pairs that share a sequence and are not wholly above the causal diagonal. The
 engine is hardened in ASAP7 at 941 ps (1.0625 GHz) at SS as 16 copies of one
 macro-free tile (`abw_tile`) under a top level (`serchio_abw`).
 
-![Top level after routing, run top-route-7](doc/top_layout.png)
+![Top level after routing, run top-route-7b](doc/top_layout.png)
 
 The picture shows M5 and M7 of `serchio_abw` after detailed routing and the
-ECO (run top-route-7): the 4 x 4 tile array, whose M5 shows in purple, and
+ECO (run top-route-7b): the 4 x 4 tile array, whose M5 shows in purple, and
 the column buses on M7 (olive) that run from the north band down over tile
 rows 0 to 2.
 
@@ -23,57 +23,52 @@ review is [doc/design_review.rst](doc/design_review.rst) and the integration
 guide is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/README.rst).
 
-## Status: release 1.4, top level open
+## Status: release 1.5, both levels signed off
 
-Release 1.4 is the run recorded in [runs/release-1.4.rst](runs/release-1.4.rst).
-It carries the ring node's repair for accesses that meet a core reset (RTL
-of commit `d90d61d`: an access no longer waits for the end of a core reset,
-so no frame that keeps the master's rules is discarded and every read is
-answered) and the sign-off limits' planned cell counts of the specification
-(26,000 for the tile, 14,000 for the top). The flow is that of release 1.3
-(commit `406a0a2`). The machine had been replaced, so both levels were built
-again from synthesis: tile-route-9, and top-route-7 on its views. The top was
-rebuilt through its whole flow; no ECO patch of the release 1.3 layout was
-made, and none is kept.
+Release 1.5 is the run recorded in [runs/release-1.5.rst](runs/release-1.5.rst).
+It closes the top's hold at FF that release 1.4 left open. The RTL is that
+of release 1.4 (commit `d90d61d`, with the ring node's repair for accesses
+that meet a core reset) and the tile is run tile-route-9 of release 1.4. The
+one change is to the routed ECO (commit `1970314`): it now times the paths
+from input ports against the reference register that sign-off picks at each
+corner alone, on the tree as it stands, and its skew trim takes no swap that
+would leave such a path below its hold target. Run top-route-7b is
+top-route-7's routed database taken through the GDS stage again with the new
+ECO; every change is a Vt swap, so no wire moved. The release 1.4 ECO, which
+produced top-route-7, runs at commit `15245e3`.
 
-- `abw_tile` (run tile-route-9): **SIGNOFF PASS**, 28 checks. tile-route-9
-  came out the same as tile-route-7 (27,314 cells, setup +4.0 ps, hold
-  +6.8 ps at FF, 8.70 mW), and its size check passed under the new limit
-  (23,983 cells, buffers and ties aside, against a bar of 39,000).
-- `serchio_abw` (run top-route-7): **SIGNOFF OPEN**, not signed off: 29
-  checks pass and `slack` is open (SIGNOFF FAIL without its row in
-  `signoff/pending`). Hold misses at FF by up to 3.5 ps on 31 paths from `op_valid` and
-  `op_data` to the broadcast's input registers, in both modes. Setup is
-  +10.4 ps at SS and hold +6.6 ps at SS and +8.8 ps at TT (estimates,
-  since the SRAM's paths rest on its typical view). The size check passed
-  (16,748 cells, buffers and ties aside, against a bar of 21,000). The item
-  stands in `signoff/pending` with its cause, and no ECO was made for it.
-- Project checks: `bumps`, `reset-sim`, `scan-sim`, `check-floorplan`,
-  `vt-share` and `acc-ports` pass, and `hold-cells`, `hold-gap` and
-  `clock-power` report, each run on its own. `flat-timing` fails at FF on
-  the same 31 input-port hold paths (-3.6 ps). `clock-report` fails at FF by
-  0.2 ps: the top's register skew is 47.2 ps against 47.0 (42.6 ps at SS,
-  34.1 ps at TT). `make signoff` was not run as a whole.
-- The ring node's new bench run, `test=reset_ring`, fails on the RTL before
-  the repair and passes after it, at the top's sign-off in the RTL bench,
-  gatesim, coverage and mutants.
+- `abw_tile` (run tile-route-9): **SIGNOFF PASS**, 28 checks (release 1.4):
+  27,314 cells, setup +4.0 ps, hold +6.8 ps at FF, 8.70 mW, size check
+  23,983 cells against a bar of 39,000.
+- `serchio_abw` (run top-route-7b): **SIGNOFF PASS**, 29 checks. Setup is
+  +5.5 ps at SS and hold +6.6 ps at SS, +7.1 ps at TT and +3.3 ps at FF, in
+  both modes (estimates, since the SRAM's paths rest on its typical view).
+  The size check passed (16,748 cells, buffers and ties aside, against a bar
+  of 21,000).
+- Project checks: `flat-timing` (setup +4.0 ps at SS, hold +8.5 ps at TT
+  and +3.0 ps at FF, both modes), `reset-sim`, `scan-sim`, `vt-share` and
+  `acc-ports` pass, and `hold-cells`, `hold-gap` and `clock-power` report,
+  each run on its own; `bumps` and `check-floorplan`, whose inputs did not
+  change, passed in release 1.4 and were not run again. `clock-report` fails
+  at FF: the top's register skew is 49.8 ps against 47.0 (42.1 ps at SS,
+  34.8 ps at TT). `make signoff` was not run as a whole.
 
 ## Targets and results
 
 The following table sets each target of the specification against the
-figure of release 1.4 (tile-route-9 and top-route-7, flow of commit
-`406a0a2`, RTL of commit `d90d61d`) and the check that gave it. Timing is sign-off's, at SS for setup,
+figure of release 1.5 (tile-route-9 and top-route-7b, flow of commit
+`1970314`, RTL of commit `d90d61d`) and the check that gave it. Timing is sign-off's, at SS for setup,
 with 5% derates and 28 ps of uncertainty.
 
 | Target | Specification | Measured | Check | Result |
 |---|---|---|---|---|
 | Core clock, tile | 941 ps | setup +4.0 ps, hold +6.8 ps at FF (tile-route-9) | sign-off `slack` | closed |
-| Core clock, top | 941 ps | setup +10.4 ps at SS; hold +6.6 ps at SS, +8.8 ps at TT, -3.5 ps at FF on 31 input-port paths (top-route-7; estimates, since sign-off times the SRAM's paths from its typical view, derated by 10%) | sign-off `slack` | open at FF |
-| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +9.4 ps at TT, -3.6 ps at FF on the 31 input-port paths, both modes (top-route-7; estimates, as the SRAM's paths rest on its typical view) | `make flat-timing` | open at FF |
+| Core clock, top | 941 ps | setup +5.5 ps at SS; hold +6.6 ps at SS, +7.1 ps at TT, +3.3 ps at FF (top-route-7b; estimates, since sign-off times the SRAM's paths from its typical view, derated by 10%) | sign-off `slack` | closed |
+| Flat timing across the levels | 941 ps, SS setup, TT and FF hold | setup +4.0 ps at SS; hold +8.5 ps at TT, +3.0 ps at FF, both modes (top-route-7b; estimates, as the SRAM's paths rest on its typical view) | `make flat-timing` | closed |
 | Chain-input false path | proven | every path from `scan_in[0..7]` ends at a scan input held by SE = 0 in `func` (8 of 8), all live in `shift` | `make flat-timing` | closed |
 | Accumulator-file ports | single-cycle, no exceptions | worst +45.1 ps setup, +43.7 ps hold, no exception on the file | `make acc-ports` | closed |
-| Register skew | 5% of the period (47 ps) | tile 27.6 ps at SS; top 42.6 ps at SS, 34.1 ps at TT, 47.2 ps at FF | `make clock-report` | open at FF |
-| Tile clock offset | within 30 ps of the top's register mean | every tile within -19.6 to +9.5 ps at SS, TT and FF | `make clock-report` | closed |
+| Register skew | 5% of the period (47 ps) | tile 27.6 ps at SS; top 42.1 ps at SS, 34.8 ps at TT, 49.8 ps at FF | `make clock-report` | open at FF |
+| Tile clock offset | within 30 ps of the top's register mean | every tile within -19.8 to +8.4 ps at SS, TT and FF | `make clock-report` | closed |
 | Clock-pin slew | 60 ps at TT | tile 30 ps, top 32 ps | sign-off `clocks` | closed |
 | Slew | 320 ps at SS | no pin over the limit at either level | sign-off `electrical` | closed |
 | Pair rate | one unskipped pair per 272 cycles | 272 cycles | top bench, `test=workload` | closed |
@@ -85,11 +80,11 @@ with 5% derates and 28 ps of uncertainty.
 | Tile utilization | 58% at start | 58.6% at floorplan, 64.4% routed | `make check-floorplan`, sign-off | closed |
 | Channels between tiles | at most 12 um | 2.16 um between columns, 11.34 um between rows | `make check-floorplan` | closed |
 | Outline | near square, frozen | 384.48 x 380.70 um, tile 88.56 x 73.44 um | sign-off `goals` | closed |
-| SLVT share | at most 32% of cells | 15.4% tile, 5.9% top | `make vt-share` | closed |
+| SLVT share | at most 32% of cells | 15.4% tile, 5.8% top | `make vt-share` | closed |
 | Scan | full scan, chains per domain | 2 tile chains of 1,922 and 1,923 flops, 9 top chains of at most 8,413 flops (the ring chain 133) | `make scan-sim` | closed |
 | Reset | no control output unknown after reset | 3 tile and 5 top outputs known | `make reset-sim` | closed |
-| Power | from the sustained workload; release 1.3: at most 175.2 mW, tile 9.42 mW | 165.2 mW (each tile 8.70 mW, 2.94 mW of it clock) | sign-off `power` | closed |
-| Static IR drop | 1.6% top, 0.4% tile | top 1.22%, tile 0.22% | sign-off `ir` | closed |
+| Power | from the sustained workload; release 1.3: at most 175.2 mW, tile 9.42 mW | 165.0 mW (each tile 8.70 mW, 2.94 mW of it clock) | sign-off `power` | closed |
+| Static IR drop | 1.6% top, 0.4% tile | top 1.18%, tile 0.22% | sign-off `ir` | closed |
 | DRC, LVS, routing | clean | clean at both levels | sign-off | closed |
 | Mutants | 26 of 30, and 14 of 20 in control | tile 30/30 and 20/20, top 29/30 and 18/20 | sign-off | closed |
 | Coverage | 90% of lines and branches | tile 98.9% and 98.6%, top 99.4% and 98.8% | sign-off | closed |
@@ -143,27 +138,20 @@ Worst slack of each accumulator-file port in ps, from run tile-route-9 (ports 0 
 
 ## Open items
 
-- The top's hold at FF: sign-off's `slack` fails by up to 3.5 ps on 31 paths
-  from `op_valid` and `op_data` to the broadcast's input registers
-  (top-route-7, both modes). The routed ECO's skew trim moved their clock
-  branch to slower Vt to lift it at SS, which leaves those registers late at
-  FF. The ECO's session loads SS and FF together, so the SDC's
-  `at_mean_arrival` picks the register nearest the mean over both corners,
-  8 ps later at FF than the one that sign-off picks at FF alone: the ECO read
-  +4.5 ps where sign-off reads -3.5 ps. Every cell on these paths is RVT
-  already, so no Vt swap can lengthen them, and a swap of the branch's own
-  buffers back to a faster Vt gives at most 3.7 ps, less what it moves the
-  reference, while it pulls 1,483 registers early at SS. Mending it needs
-  hold buffers (the ECO's route mode, not used) or an ECO that judges the
-  trim with sign-off's per-corner port reference, which a new build would
-  have to show at global route and after the ECO. The item stands in
+- The top's register skew at FF: 49.8 ps against 47.0 (`make clock-report`;
+  42.1 ps at SS, 34.8 ps at TT), 2.6 ps more than in top-route-7. The
+  routed ECO trims the tree at SS with RVT and LVT buffers, which add about
+  1.7 times as much delay at SS as at FF, so the 141 registers under one
+  such branch (the drain FIFO of column 1 and its neighbours) lie mid-range
+  at SS but earliest at FF, while the latest at FF sit under an all-SLVT
+  gated branch. A model of single and paired Vt swaps on the final tree
+  found none that leaves both corners under 46.5 ps. A trim that works at
+  both corners, or a tree that needs less trimming, is not done. Listed in
   `signoff/pending`.
-- The top's register skew at FF: 47.2 ps against 47.0 (`make clock-report`;
-  42.6 ps at SS, 34.1 ps at TT). The earliest registers at FF, the drain
-  FIFO of column 1 under LVT leaf buffers, lie within a few ps of the latest
-  at SS, so the ECO's trim, which lifts early registers and keeps every
-  register under the latest at both corners, found no swap. Listed in
-  `signoff/pending`.
+- Hold from the input ports at FF is +3.3 ps at sign-off, under the ECO's
+  own +4 ps target, on the paths from `op_valid` and `op_data` to the
+  broadcast's input registers: their cells are all RVT, so no Vt swap can
+  lengthen them, and the trim may not lower them further.
 - Hold cells in a tile: 727 (tile-route-7, and tile-route-9, the same) against the target of 403 for
   release 1.3. The delay cells mend each endpoint with one cell, so the count
   follows the endpoints: 329 on the tile's input ports, whose capturing
@@ -176,8 +164,8 @@ Worst slack of each accumulator-file port in ps, from run tile-route-9 (ports 0 
   estimate up to 9.0 ps optimistic at FF). At the top the measured gap
   (release 1.3: up to 51.5 ps, 12.0 ps at the 5% point) holds the routed
   ECO's clock-tree swaps, so it sizes no margin there, and the ECO's hold
-  swaps mend what is left, except at the top's input ports in top-route-7
-  (above).
+  swaps mend what is left (top-route-7b: up to 37.1 ps at FF, 14.6 ps at
+  the 5% point).
 - The ECO's route mode (buffers in and out, drivers sized, the changed nets
   routed again) is scripted but not used by the flow: on the routed top its
   detailed route checks the whole die, took 24 and 23 minutes for its first
@@ -185,9 +173,9 @@ Worst slack of each accumulator-file port in ps, from run tile-route-9 (ports 0 
   with DRT-1231 on the scan-enable pins of three flops that the ECO had not
   changed (release 1.0). Every ECO round therefore swaps Vt flavours only.
 - The clock trees' own buffers are now most of the clock power: 2.15 mW of
-  the tile's 2.94 mW are its 498 `BUFx24`, and 3.7 mW of the top's 10.9 mW
+  the tile's 2.94 mW are its 498 `BUFx24`, and 3.7 mW of the top's 10.7 mW
   are the 326 balancing buffers that delay the top's registers to the tile
-  branch (register latency 591 ps at SS, top-route-7).
+  branch (register latency 589 ps at SS, top-route-7b).
 - The tile's timing views are written from the flow's constraints, which
   keep every scan arc, rather than one for each mode (the top's are written
   for `func` and `shift` apart).
@@ -232,7 +220,8 @@ threads beside other runs, the tile took 51 minutes to its views and the top
 101 minutes from synthesis to its GDS (about 45 of them detailed routing,
 about 20 the GDS stage with its three ECO rounds); sign-off took 8 minutes at
 the tile on 6 jobs and 41 minutes at the top on 8, most of it the deck's
-DRC. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
+DRC. In release 1.5 the top's GDS stage alone took 20 minutes and its
+sign-off 46. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
 port table and in the views' manifest; by default they name the commit.
 
 `make views` then writes the hand-off views of both levels into
