@@ -170,7 +170,12 @@ stage under an all-SLVT gated branch, lie at 426.0 to 430.5 ps. A model of
 every single and paired Vt swap on the final tree, from the ECO's own
 arrivals, found none that leaves both corners under 46.5 ps; the best pair
 gives 46.6 ps at SS and 46.5 ps at FF, too close to the limit to trust, and
-none was made.
+none was made. A trial of the trim on a scratch copy of the routed database
+let a swap take registers past the latest at a corner as long as that
+corner's spread stayed within the 43 ps target, or within its width before
+the swap where that was wider. After its second round the ECO's log read
+43.4 ps at SS and 48.7 ps at FF, against 42.1 and 49.8 here; the trial was
+stopped there and is not kept.
 
 6 Targets
 =========

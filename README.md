@@ -35,7 +35,9 @@ corner alone, on the tree as it stands, and its skew trim takes no swap that
 would leave such a path below its hold target. Run top-route-7b is
 top-route-7's routed database taken through the GDS stage again with the new
 ECO; every change is a Vt swap, so no wire moved. The release 1.4 ECO, which
-produced top-route-7, runs at commit `15245e3`.
+produced top-route-7, runs at commit `15245e3`. The top was laid out again
+for the ring node's RTL change in release 1.4, so no functional ECO patch of
+an earlier layout was made, and none is kept.
 
 - `abw_tile` (run tile-route-9): **SIGNOFF PASS**, 28 checks (release 1.4):
   27,314 cells, setup +4.0 ps, hold +6.8 ps at FF, 8.70 mW, size check
@@ -145,9 +147,10 @@ Worst slack of each accumulator-file port in ps, from run tile-route-9 (ports 0 
   such branch (the drain FIFO of column 1 and its neighbours) lie mid-range
   at SS but earliest at FF, while the latest at FF sit under an all-SLVT
   gated branch. A model of single and paired Vt swaps on the final tree
-  found none that leaves both corners under 46.5 ps. A trim that works at
-  both corners, or a tree that needs less trimming, is not done. Listed in
-  `signoff/pending`.
+  found none that leaves both corners under 46.5 ps, and a trial trim that
+  let registers pass the latest within each corner's target reached
+  43.4 ps at SS and 48.7 ps at FF (release 1.5's run record). A tree that
+  needs less trimming is not done. Listed in `signoff/pending`.
 - Hold from the input ports at FF is +3.3 ps at sign-off, under the ECO's
   own +4 ps target, on the paths from `op_valid` and `op_data` to the
   broadcast's input registers: their cells are all RVT, so no Vt swap can
@@ -203,9 +206,9 @@ command:
 `make ci` runs the lock, design, bench, coverage and mutants checks of
 `signoff` at both levels, the model's unit tests, the four-state reset
 simulation, the tile through global placement, `signoff run --early` at both
-levels and the floorplan check. A clean clone of commit `cc75bac` passed
-`.ci/run` in 22 minutes on 8 threads beside a top build, with only the
-system paths set (no HOME, no user Python).
+levels and the floorplan check. A clean clone of commit `ae1f487` passed
+`.ci/run` in 19 minutes on 8 threads beside a run of the top's ECO, with
+only the system paths set (no HOME, no user Python).
 
 `make signoff` builds both levels to GDS from a clean checkout (the tile first,
 then its views, then the top), runs `signoff run` in full at each level and
