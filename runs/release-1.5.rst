@@ -25,6 +25,7 @@ Step                                        Commit       Wall time
 top, GDS stage with the new ECO             ``1970314``  20 min
 top sign-off (``--record``)                 ``1970314``  46 min on 8 jobs, 38 of
                                                          them DRC
+``make signoff``, every step                ``c0da2e1``  106 min on 8 threads
 ==========================================  ===========  =========================
 
 2 Cause
@@ -84,8 +85,16 @@ The verdict was::
 
     SIGNOFF PASS serchio_abw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run recorded its figures (``--record``). The tile's verdict is that of
-release 1.4 (SIGNOFF PASS, 28 checks), which the top's run read. The
+The run recorded its figures (``--record``). The tile's verdict was then
+that of release 1.4 (SIGNOFF PASS, 28 checks). ``make signoff`` later ran
+both levels' sign-off again on the same databases, without ``--record``,
+and gave::
+
+    SIGNOFF PASS abw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS serchio_abw: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's 30th check is ``record``, which compared 17 figures with those
+that the first run recorded, and passed. The
 following table gives the top's figures against top-route-7's.
 
 ================================  ==========================================  ==========================================
@@ -119,13 +128,17 @@ target, and left it.
 5 Project checks
 ================
 
-The project's checks gave the results in the following table. Each ran on
-its own against top-route-7b and its sign-off folder; the tile's are those
-of tile-route-9.
+The project's checks gave the results in the following table, first each
+on its own and then all again in ``make signoff``, with the same results,
+against top-route-7b and its sign-off folder; the tile's are those of
+tile-route-9.
 
 =====================  ======  ====================================================
 Check                  Result  Figures
 =====================  ======  ====================================================
+``bumps``              pass    feed points agree with the grid (VDD 61 bumps,
+                               VSS 60)
+``check-floorplan``    pass    0 violations
 ``scan-sim``           pass    tile chains of 1,922 and 1,923 flops, top chains
                                of 8,408 to 8,413 and 133
 ``reset-sim``          pass    every control output known after reset (3 tile,
@@ -153,9 +166,7 @@ Check                  Result  Figures
                                5.0 mW, balancing buffers 3.7 mW (326)
 =====================  ======  ====================================================
 
-``bumps`` and ``check-floorplan`` were not run again: their inputs, the
-grid and the floorplan of top-route-7, did not change, and they passed in
-release 1.4. ``make views TILE_RUN=tile-route-9 TOP_RUN=top-route-7b`` wrote
+``bumps`` and ``check-floorplan`` ran only in ``make signoff``. ``make views TILE_RUN=tile-route-9 TOP_RUN=top-route-7b`` wrote
 the hand-off views of both levels, 35 files, and its manifest, which records
 both sign-off verdicts as PASS.
 
@@ -206,9 +217,8 @@ Static IR drop                      1.6% top, 0.4% tile       1.18%, 0.22%      
 - The clock report fails the top's register skew at FF by 2.8 ps
   (section 5). It stands in ``signoff/pending`` with its cause.
 - The tile's hold cells still miss their target (727 against 403).
-- ``make signoff`` was not run as a whole. Each of its steps ran on its own
-  on the same databases; ``bumps`` and ``check-floorplan`` were not run
-  again (section 5).
+- ``make signoff`` ran as a whole and failed on ``clock-report`` alone
+  (section 4 and 5).
 - The ring node's branch in its interrupted state that waits for the
   acknowledge to fall is still not covered (``rtl/abw_ring_node.sv``, line
   251), as in release 1.4.

@@ -47,13 +47,15 @@ an earlier layout was made, and none is kept.
   both modes (estimates, since the SRAM's paths rest on its typical view).
   The size check passed (16,748 cells, buffers and ties aside, against a bar
   of 21,000).
-- Project checks: `flat-timing` (setup +4.0 ps at SS, hold +8.5 ps at TT
-  and +3.0 ps at FF, both modes), `reset-sim`, `scan-sim`, `vt-share` and
-  `acc-ports` pass, and `hold-cells`, `hold-gap` and `clock-power` report,
-  each run on its own; `bumps` and `check-floorplan`, whose inputs did not
-  change, passed in release 1.4 and were not run again. `clock-report` fails
-  at FF: the top's register skew is 49.8 ps against 47.0 (42.1 ps at SS,
-  34.8 ps at TT). `make signoff` was not run as a whole.
+- `make signoff` ran as a whole on these databases (`TILE_RUN=tile-route-9
+  TOP_RUN=top-route-7b`, 106 minutes on 8 threads): both sign-offs passed
+  again, the top's with its `record` check against the figures recorded by
+  its first run, and `bumps`, `reset-sim`, `scan-sim`, `check-floorplan`,
+  `vt-share`, `flat-timing` (setup +4.0 ps at SS, hold +8.5 ps at TT and
+  +3.0 ps at FF, both modes) and `acc-ports` passed, with `hold-cells`,
+  `hold-gap` and `clock-power` reporting. The target failed on one step:
+  `clock-report` finds the top's register skew at FF 49.8 ps against 47.0
+  (42.1 ps at SS, 34.8 ps at TT).
 
 ## Targets and results
 
@@ -224,7 +226,7 @@ threads beside other runs, the tile took 51 minutes to its views and the top
 about 20 the GDS stage with its three ECO rounds); sign-off took 8 minutes at
 the tile on 6 jobs and 41 minutes at the top on 8, most of it the deck's
 DRC. In release 1.5 the top's GDS stage alone took 20 minutes and its
-sign-off 46. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
+sign-off 46, and `make signoff` on the built databases took 106 minutes. `TILE_RUN=` and `TOP_RUN=` name the runs in the generated
 port table and in the views' manifest; by default they name the commit.
 
 `make views` then writes the hand-off views of both levels into
